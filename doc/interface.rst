@@ -170,7 +170,10 @@ columns 0 to 31) into a 32-bin histogram, position *p* into bin min(31, S(*p*) >
 
 Every position that lies in the 3 x 3 window of a seed (rows that exist, column taken modulo 32) is then
 removed from the histogram of the region that the position is in, once even where windows overlap. A seed
-window can therefore remove positions from both regions. With *N* positions left in a region (at least 38),
+window can therefore remove positions from both regions. The bin removed is the one of the sum that the
+seed's maximum test used, so a window that crosses the wrap takes the sums of the arrived columns -1 or 32.
+Where windows overlap, the seed of lowest rank gives the bin. The two readings differ only when the repeated
+columns differ from the columns they repeat. With *N* positions left in a region (at least 38),
 the median bin *b* is the lowest bin at which the count from bin 0 up reaches (*N* + 1) >> 1.
 
 rho of the region is the lower edge of that bin plus half a bin width, kept with one fractional bit:

@@ -1,0 +1,284 @@
+import filecmp
+import os
+
+import pytest
+
+import gen_cases
+import neman_pu_model as model
+from neman_pu_model import DEFAULT_CONFIG, Cycle, NemanPU, element, event_words, process_event, subtraction
+
+CASES = os.path.join(gen_cases.REPOSITORY, "tests", "cases")
+
+
+def grid_with(*deposits):
+    grid = gen_cases.empty_grid()
+    for row, column, em, hadronic in deposits:
+        grid[row][column] = element(em, hadronic)
+    return grid
+
+
+def run_event(grid, **changes):
+    config = dict(DEFAULT_CONFIG, **changes)
+    return process_event(event_words(grid), config)
+
+
+# event functions
+
+def test_single_deposit():
+    result = run_event(grid_with((2, 10, 25, 15)))
+    assert result["seeds"] == [(40, 1, 9)]
+    assert result["rho2"] == [4, 4]
+    assert result["jets"] == [(0, 1, 9, 35)]
+
+
+def test_tie_between_rows_3_and_4():
+    result = run_event(grid_with((3, 12, 20, 0), (4, 12, 20, 0)))
+    assert result["seeds"] == [(40, 3, 11)]
+
+    grid = grid_with((3, 11, 5, 0), (3, 12, 20, 0), (3, 13, 5, 0),
+                     (4, 11, 5, 0), (4, 12, 20, 0), (4, 13, 5, 0))
+    assert run_event(grid)["seeds"] == [(60, 3, 12)]
+
+
+def test_single_deposit_in_row_4_gives_two_maxima():
+    assert run_event(grid_with((4, 12, 30, 0)))["seeds"] == [(30, 3, 11), (30, 5, 11)]
+    assert run_event(grid_with((3, 12, 30, 0)))["seeds"] == [(30, 2, 11)]
+
+
+def test_tie_across_columns():
+    result = run_event(grid_with((2, 10, 30, 0), (2, 11, 30, 0)))
+    assert result["seeds"] == [(60, 1, 10)]
+
+
+def test_equal_seeds_ordered_by_column_then_row():
+    result = run_event(grid_with((7, 6, 50, 0), (0, 6, 50, 0), (0, 2, 50, 0)))
+    assert [(r, c) for _, r, c in result["seeds"]] == [(0, 1), (0, 5), (7, 5)]
+
+
+def test_phi_wrap():
+    assert run_event(grid_with((3, 0, 60, 0)))["seeds"] == [(60, 2, 31)]
+    assert run_event(grid_with((3, 1, 60, 0)))["seeds"] == [(60, 2, 0)]
+
+    assert run_event(grid_with((3, 0, 60, 0)))["jets"] == [(0, 2, 31, 54)]
+
+    # 5x5 sums at the wrap
+    et = model.unpack_event(event_words(grid_with((2, 0, 5, 0), (2, 1, 3, 0), (2, 29, 2, 0), (2, 30, 11, 0))))
+    assert model.sum_5x5(et, 2, 31) == 21
+    assert model.sum_5x5(et, 2, 0) == 19
+
+
+def test_flat_background_rho():
+    flat = gen_cases.flat_grid(1, 1)
+    result = run_event(flat)
+    assert result["seeds"] == []
+    assert result["rho2"] == [36, 36]
+    assert run_event(flat, bin_shift=3)["rho2"] == [40, 40]
+
+
+def test_subtraction_rounding():
+    assert subtraction(36, 44) == 50
+    assert subtraction(36, 36) == 41
+    assert subtraction(36, 27) == 31
+    assert subtraction(36, 32) == 36
+    assert subtraction(4, 36) == 5
+    assert subtraction(0, 255) == 0
+    assert model.jet_et(40, 36, 44) == 0
+
+
+def test_window_removal_counts_overlaps_once():
+    sums = model.window_sums(model.unpack_event(event_words(gen_cases.empty_grid())))
+    histograms = model.region_histograms(sums, 2)
+
+    def remaining(seeds):
+        return [sum(h) for h in model.remove_seed_windows(histograms, sums, seeds, 2)]
+
+    assert remaining([(9, 1, 9), (9, 1, 11)]) == [113, 128]
+    assert remaining([(9, 0, 0), (9, 0, 31)]) == [120, 128]
+    assert remaining([(9, 3, 5)]) == [122, 125]
+    assert remaining([(9, 1, 9), (9, 1, 9)]) == [119, 128]
+
+
+def test_median_bin():
+    assert model.median_bin([10, 20, 30] + [0] * 29) == 1
+    assert model.median_bin([10, 20, 29] + [0] * 29) == 1
+    assert model.median_bin([10, 19, 30] + [0] * 29) == 2
+    assert model.rho2_of_bin(31, 7) == 8064
+
+
+# ports
+
+def cycles(*records):
+    return [Cycle(*record) for record in records]
+
+
+IDLE = (1, 0, 0, 0, 0, 0, 0)
+
+
+def test_reset_release_timing():
+    outputs = NemanPU().run(cycles(*[(0, 0, 0, 0, 0, 0, 0)] * 4, *[IDLE] * 5))
+    assert [output.in_ready for output in outputs] == [0, 0, 0, 0, 0, 0, 0, 1, 1]
+
+    shift = (1, 1, 1, 0, 0, 0, 0xA5)
+    outputs = NemanPU().run(cycles(*[(0, 0, 0, 0, 0, 0, 0)] * 4, *[IDLE] * 4, *[shift] * 3, *[IDLE] * 4))
+    assert [output.check for output in outputs[8:11]] == [0, 0, 0]
+    assert [output.in_ready for output in outputs[11:]] == [0, 0, 0, 1]
+
+
+def test_packet_and_gap_order():
+    packet = (1, 0, 0, 0, 0, 1, (7 << 16) | 2)
+    start = (1, 0, 0, 1, 1, 0, 0)
+    outputs = NemanPU().run(cycles(*[(0, 0, 0, 0, 0, 0, 0)] * 4, *[IDLE] * 3, start, packet, *[IDLE] * 4))
+    words = [output.out_data for output in outputs if output.out_valid]
+    assert words == [model.ack_word(2, 7), model.status_word(0, model.CAUSE_GAP)]
+    assert outputs[11].out_data == model.ack_word(2, 7)
+    assert words[0] == 0x3012_0007 and words[1] == 0x4000_0001
+
+
+def test_beat_timing():
+    run = gen_cases.Run("beats", 1)
+    run.reset()
+    start = run.event(grid_with((2, 10, 25, 15)))
+    run.idle(60)
+    outputs = NemanPU().run(run.cycles)
+    beats = [n for n, output in enumerate(outputs) if output.out_valid]
+    assert beats == [start + 49, start + 50]
+    assert outputs[start + 50].out_last == 1
+    assert outputs[start + 50].out_data == model.jet_word(0, 1, 9, 35)
+
+
+def test_queue_limit_is_checked(monkeypatch):
+    monkeypatch.setattr(model, "QUEUE_DEPTH", 4)
+    with pytest.raises(AssertionError):
+        NemanPU().run(gen_cases.packets(104).cycles)
+
+
+def test_checker_rejects_a_wrong_expectation(tmp_path):
+    stim = os.path.join(CASES, "dr7.stim")
+    assert model.main([stim, "--expect", os.path.join(CASES, "dr7.expect")]) == 0
+
+    lines = open(os.path.join(CASES, "dr7.expect")).read().splitlines()
+    lines[200] = "%017x" % (int(lines[200], 16) ^ 1)
+    wrong = tmp_path / "dr7.expect"
+    wrong.write_text("\n".join(lines) + "\n")
+    assert model.main([stim, "--expect", str(wrong)]) == 1
+
+
+# cases
+
+def test_cases_are_reproduced(tmp_path):
+    assert gen_cases.main(["--out", str(tmp_path), "--quiet"]) == 0
+    names = sorted(os.listdir(tmp_path))
+    assert names == sorted(name for name in os.listdir(CASES) if name.endswith((".stim", ".expect")))
+    match, mismatch, errors = filecmp.cmpfiles(tmp_path, CASES, names, shallow=False)
+    assert mismatch == [] and errors == []
+
+    total = 0
+    for name in names:
+        lines = open(os.path.join(tmp_path, name)).read().splitlines()
+        assert lines[0] == gen_cases.HEADER.strip()
+        total += len(lines) - 1
+    assert total // 2 < 15000
+
+
+@pytest.fixture(scope="module")
+def runs():
+    models = {}
+    for run in gen_cases.build_runs():
+        pu = NemanPU()
+        pu.run(run.cycles)
+        models[run.name] = (run, pu)
+    return models
+
+
+def kept(pu):
+    return [event for event in pu.events if not event["dropped"]]
+
+
+def test_workload_case(runs):
+    run, pu = runs["workload"]
+    starts = [event["start"] for event in pu.events]
+    assert len(starts) >= 110
+    assert {b - a for a, b in zip(starts, starts[1:])} == {21}
+    jets = sum(len(event["jets"]) for event in pu.events)
+    assert 0 < jets < sum(len(event["seeds"]) for event in pu.events)
+    assert pu.counts["acks"] > 0 and pu.counts["status"] == 0
+
+
+def test_malformed_case(runs):
+    _, pu = runs["malformed"]
+    starts = {event["number"]: event["start"] for event in pu.events}
+    causes = {cause for _, _, cause in pu.messages}
+    assert causes == {0, 1, 2, 3}
+    early = {edge - starts[number] for edge, number, cause in pu.messages if cause == 2}
+    assert early == set(range(1, 21))
+    gaps = {edge - starts[number] for edge, number, cause in pu.messages if cause == 1}
+    assert {1, 17} <= gaps and len(gaps) >= 3
+
+
+def test_reset_case(runs):
+    run, pu = runs["reset"]
+    assert len(pu.resets) >= 4
+
+    # beat out and words queued
+    replay = NemanPU()
+    seen = []
+    for cycle in run.cycles:
+        if not cycle.rst_n and replay.out_valid and replay.queue:
+            seen.append(replay.edge)
+        replay.step(cycle)
+    assert seen
+
+
+@pytest.mark.parametrize("seeds", [6, 8, 10])
+def test_packets_case_fills_the_queue(seeds):
+    pu = NemanPU(seeds)
+    pu.run(gen_cases.packets(104).cycles)
+    beats = 1 + (seeds + 1) // 2
+    assert pu.largest_queue == 2 * beats + 2
+
+
+def test_corners_case_ties(runs):
+    _, pu = runs["corners"]
+    covered = set()
+    row_pairs = set()
+    for event in kept(pu):
+        sums = model.window_sums(model.unpack_event(event["words"]))
+        for row in range(model.ROWS):
+            for column in range(model.COLUMNS):
+                value = model.sum_at(sums, row, column)
+                for r, c in model.neighbours(row, column):
+                    if value and model.sum_at(sums, r, c) == value:
+                        covered.add((r - row, c - column, model.wins_against(sums, row, column, r, c)))
+                        if c == column and model.is_maximum(sums, row, column):
+                            row_pairs.add(tuple(sorted((row, r))))
+    directions = {(dr, dc) for dr in (-1, 0, 1) for dc in (-1, 0, 1)} - {(0, 0)}
+    assert {(dr, dc) for dr, dc, _ in covered} == directions
+    assert {(1, 0, True), (1, 0, False), (-1, 0, True), (-1, 0, False)} <= covered
+    assert row_pairs == {(row, row + 1) for row in range(model.ROWS - 1)}
+
+
+def test_design_review_cases(runs):
+    _, pu = runs["dr1"]
+    counts = [len(event["seeds"]) for event in pu.events]
+    assert any(a == 8 and b <= 2 for a, b in zip(counts, counts[1:]))
+    assert len({event["config"]["jet_threshold"] for event in pu.events}) > 1
+
+    _, pu = runs["dr2"]
+    windows = [[set(model.seed_window_positions([seed])) for seed in event["seeds"]] for event in kept(pu)]
+    assert any(a & b for event in windows for i, a in enumerate(event) for b in event[i + 1:])
+    assert any(seed[2] in (0, 31) for event in kept(pu) for seed in event["seeds"])
+    assert any(seed[1] in (3, 4) for event in kept(pu) for seed in event["seeds"])
+    assert any(sum(jet[1] < 4 for jet in event["jets"]) >= 3 for event in kept(pu))
+
+    _, pu = runs["dr6"]
+    events = kept(pu)
+    for top, bottom in zip(events[0:6:2], events[1:6:2]):
+        assert [(s, 7 - r, c) for s, r, c in top["seeds"]] == bottom["seeds"]
+        assert [jet[3] for jet in top["jets"]] == [jet[3] for jet in bottom["jets"]]
+
+    _, pu = runs["dr7"]
+    assert [len(event["jets"]) for event in pu.events] == [1] * len(pu.events)
+
+    run, pu = runs["dr9"]
+    back = max(n for n, cycle in enumerate(run.cycles) if cycle.test_mode) + 1
+    assert any(event["start"] == back + 3 and event["jets"] for event in kept(pu))
