@@ -1,0 +1,110 @@
+Neman-PU design review
+======================
+
+The plan of Neman-PU (*Neman-PU plan*) was reviewed before design work. Every fault below was shown on a
+concrete case worked through the plan, and the plan was fixed as the table says. The last column names the
+bench run (by its ``test=`` argument) or the layout run that covers the fault. Where that run does not exist
+yet, the table says that it is still to come. Work that changes the architecture is reviewed in the same way,
+and its faults are added as new rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR1
+     - Events start at edges 0 and 21. The second event loaded its seeds into the accumulators at edge 45,
+       while the first still needed their positions and valid bits for its jet list at edges 46 and 47. A
+       first event with eight seeds followed by one with two lost six jets, and its other two jets took the
+       second event's positions. A packet registered at edge 40 changed jet_threshold for the first event
+       while it was still being built.
+     - high
+     - Seeds are staged at edge 24, loaded into the accumulators at edge 27 and held there to edge 47. The
+       configuration moves in three copies, taken at edges 4, 24 and 27, and every per-event register is read
+       within 20 edges of its load (*Neman-PU plan*, section Per-event registers).
+     - ``test=dr1``, back-to-back events with falling seed counts and a threshold change in mid-stream.
+   * - DR2
+     - A region with a background of 2 in every element and four jets in rows 0 to 3 has about 80 of its 128
+       sums raised by the jets. Removing only the four seed positions gave rho of 38 to 42, where the
+       background alone gives 10 to 18. Over 600 random regions the removal changed rho in only 26.
+     - high
+     - Every position inside a seed's 3 x 3 window is removed from its own region's histogram, once where
+       windows overlap, using the neighbour bins that each seed entry carries.
+     - Reference model cases and ``test=dr2``, with several jets in one region, overlapping windows, a window
+       across the phi wrap and one across the region boundary.
+   * - DR3
+     - Saturation flags formed in the SRAM channels, about 2 mm of buffered flag wiring to the accumulators
+       and a full-scale select on the 16-bit ET of every seed came to about 350 cells at SEEDS = 8 and 400
+       at SEEDS = 10, over the ECO limit of 300 cells added or moved.
+     - medium
+     - Flags are formed at the broadcast stage, the flag is ORed into the threshold pass, and the full-scale
+       select acts on the two fields of a beat after the jet-list select. The estimate is about 220 cells at
+       SEEDS = 8 and 250 at SEEDS = 10.
+     - The ECO run's cell count against 300, from its frozen figures. Still to come.
+   * - DR4
+     - With the accumulators' clock enabled only during the re-read (edges 25 to 42), they missed the seed
+       load and the last three words, which they add at edges 43 to 45, so a seed in column 31 lost its jet.
+       With the median stage enabled only while a next event arrived, an isolated event never formed rho.
+     - medium
+     - Every enable is given in schedule edges, counted from every accepted start and registered one edge
+       ahead (*Neman-PU plan*, section Clock gates).
+     - ``test=dr4``, a single isolated event and the last event before a long idle gap, with rho and every
+       jet checked.
+   * - DR5
+     - The ECO captures a seed's flag when the seed's own element passes in the re-read, at edge 34 for a
+       seed in column 10. The jet builder's clock runs only at edges 45 to 47, and a leaf that already drives
+       8 sinks cannot take a ninth.
+     - medium
+     - The ECO flip-flops sit with the accumulators, whose clock runs at edges 27 to 47 and whose leaves are
+       built with at most 6 sinks.
+     - The ECO run's clock-tree check and the patched bench. Still to come.
+   * - DR6
+     - S(6, *c*) contains every element of S(7, *c*). With a same-column tie going to the lower row, a single
+       deposit in row 0 gave its seed in row 0, but the mirrored deposit in row 7 gave its seed in row 6, so
+       row 7 could never hold a seed.
+     - low
+     - A same-column tie goes to the row farther from the slice centre, and row 3 wins over row 4.
+     - ``test=dr6``, mirrored single deposits at rows 0 and 7 giving mirrored seeds.
+   * - DR7
+     - Word 17 carries column 32, a copy of column 0. With maxima formed there as well, a single deposit at
+       row 3, column 1 gave two seeds, in columns 0 and 32, and two jets.
+     - low
+     - Maxima and histogram entries are formed in columns 0 to 31 only. Columns −2, −1, 32 and 33 feed only
+       the sums of their neighbours.
+     - ``test=dr7``, a deposit next to the phi wrap giving one jet.
+   * - DR8
+     - A reset during a jet beat dropped out_valid but left out_data and out_last holding the beat, and both
+       were unknown after power-up.
+     - low
+     - Every output register is reset, out_data and out_last included.
+     - ``test=reset``, with out_data checked every cycle. The power-up case rests on the four-state reset
+       simulation, still to come.
+   * - DR9
+     - rst_n is held high in mode shift, so the synchronizer flip-flops held whatever the chains had shifted
+       into them. On the return to mode func the internal reset could be released from the first edge, and
+       junk beats and SRAM writes could follow.
+     - low
+     - The synchronizer flip-flops are held in reset while test_mode is high and are kept off the chains, so
+       leaving mode shift always gives a two-edge reset.
+     - ``test=dr9``, a pattern shifted through the chains, then mode func with a clean start expected.
+   * - DR10
+     - The area estimate took 64 µm² per scan flip-flop, where the kit's sg13g2_sdfrbp_1 is 68.95 µm². The
+       rest of its total left each of the other 26,000 cells 7.26 µm², the size of sg13g2_nand2_1, which a
+       datapath of adders, comparators and multiplexers cannot average. The outline came out too small.
+     - low
+     - The estimate is 710,000 µm² (6,500 x 68.95 µm² and 26,000 x 10 µm²), which gives a core of about
+       1.16 mm by 1.85 mm at 52%. The outline is fixed from the measured area at RTL freeze.
+     - The layout runs from RTL freeze, with placed utilization against 52%. Still to come.
+   * - DR11
+     - EM ET 255 at row 3, column 10 and ET 5 at row 3, column 9, with nothing else, give six equal 3 x 3
+       sums of 260. The tie rules put the seed at row 2, column 9, whose element is empty, so with the
+       default configuration the ECO still reports the jet as 254 and not 0xFFFF. In random single-tower
+       trials the seed fell on the saturated tower in only 14 to 19% of cases.
+     - medium, kept
+     - None. The ECO defines saturation on the seed element, so the rule is kept as defined and is stated
+       with this case in *Neman-PU plan*, section Saturation ECO.
+     - The patched bench of the ECO, with this case and its expected result. Still to come.
