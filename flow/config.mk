@@ -1,0 +1,70 @@
+FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR := $(patsubst %/,%,$(dir $(FLOW_DIR)))
+BLOCK_BUILD ?= $(PROJECT_DIR)/build/neman_pu
+
+export DESIGN_NAME = neman_pu
+export PLATFORM = ihp-sg13g2
+
+# netlist and constraints
+export SYNTH_NETLIST_FILES = $(BLOCK_BUILD)/synth/neman_pu.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+export FLOW_SDC_FILE = $(SDC_FILE)
+
+# corners and SRAM views
+SRAM = RM_IHPSG13_1P_64x64_c2_bm_bist
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(PLATFORM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+export LIB_FILES = $(SLOW_LIB_FILES)
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds
+
+# cells
+# Every flip-flop is a scan flip-flop from the floorplan on, so repair may not bring plain ones back.
+export DONT_USE_CELLS = sg13g2_dfrbp_1 sg13g2_dfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfbbp_1
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# floorplan
+export FLOORPLAN_UTILIZATION = 0.52
+export FLOORPLAN_ASPECT = 1.6
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+# synthesis buffers go at the floorplan, where sizing would work from wire-load guesses
+export REMOVE_ABC_BUFFERS = 1
+
+# scan swap
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+
+# SRAM stack and pins
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 5 5
+export SRAM_CHANNEL = 60
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pins.tcl
+export PIN_LAYER_HORIZONTAL = Metal3
+export PIN_LAYER_VERTICAL = Metal2
+export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
+
+# power grid
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/grid_check.tcl
+
+# routing layers
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# placement, scan stitching and setup repair
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export SCAN_CHAINS = 8
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
+export SKIP_REPORT_METRICS = 1
+
+# clock tree and hold
+# hold into the SRAMs needs margin at the fast corner
+export HOLD_SLACK_MARGIN = 0.1
