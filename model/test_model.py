@@ -228,6 +228,16 @@ def test_reset_case(runs):
         replay.step(cycle)
     assert seen
 
+    # inputs held high as rst_n falls are ignored until in_ready rises, and taken in its first cycle
+    falls = [n for n in range(1, len(run.cycles)) if run.cycles[n - 1].rst_n and not run.cycles[n].rst_n]
+    held = [n for n in falls if run.cycles[n - 1].in_cfg or run.cycles[n - 1].in_valid]
+    assert len(held) >= 4
+    replay = NemanPU()
+    outputs = replay.run(run.cycles)
+    words = [output.out_data for output in outputs[held[-1]:] if output.out_valid and output.out_data >> 28 == 3]
+    assert words == [model.ack_word(0, 0x24)]
+    assert replay.events[-1]["config"]["jet_threshold"] == 0x24
+
 
 @pytest.mark.parametrize("seeds", [6, 8, 10])
 def test_packets_case_fills_the_queue(seeds):
@@ -255,6 +265,49 @@ def test_corners_case_ties(runs):
     assert {(dr, dc) for dr, dc, _ in covered} == directions
     assert {(1, 0, True), (1, 0, False), (-1, 0, True), (-1, 0, False)} <= covered
     assert row_pairs == {(row, row + 1) for row in range(model.ROWS - 1)}
+
+
+def knife_edges(events):
+    # median bins reached exactly: the count up to the bin is (N + 1) >> 1, or the count below it one less
+    edges = {(region, side): set() for region in (0, 1) for side in ("above", "below")}
+    for event in events:
+        sums = model.window_sums(model.unpack_event(event["words"]))
+        shift = event["config"]["bin_shift"]
+        remaining = model.remove_seed_windows(model.region_histograms(sums, shift), sums, event["seeds"], shift)
+        for region, counts in enumerate(remaining):
+            half = (sum(counts) + 1) >> 1
+            median = model.median_bin(counts)
+            if sum(counts[:median + 1]) == half:
+                edges[region, "above"].add(median)
+            if sum(counts[:median]) == half - 1:
+                edges[region, "below"].add(median)
+    return edges
+
+
+def test_density_case(runs):
+    _, pu = runs["density"]
+    events = kept(pu)
+    edges = knife_edges(events)
+    for region in (0, 1):
+        assert edges[region, "above"] == set(range(model.BINS - 1))
+        assert edges[region, "below"] == set(range(1, model.BINS))
+    assert {event["config"]["bin_shift"] for event in events} == set(range(8))
+    assert all(len(event["jets"]) == 8 for event in events)
+
+    # overlapping windows, windows across the wrap and across rows 3 and 4, in every event
+    for event in events:
+        windows = [set(model.seed_window_positions([seed])) for seed in event["seeds"]]
+        assert any(a & b for i, a in enumerate(windows) for b in windows[i + 1:])
+        assert any({0, 31} <= {column for _, column in window} for window in windows)
+        assert any({3, 4} <= {row for row, _ in window} for window in windows)
+
+
+def test_knife_edge_count_needs_the_edges(monkeypatch):
+    monkeypatch.setattr(gen_cases, "knife_errors", lambda *arguments: (0, 0))
+    pu = NemanPU()
+    pu.run(gen_cases.density(112).cycles)
+    edges = knife_edges(kept(pu))
+    assert all(len(bins) < 16 for bins in edges.values())
 
 
 def test_design_review_cases(runs):
