@@ -70,3 +70,16 @@ define prove_equivalence
 	  echo "$$job: $$(grep -o 'Verdict: [^(]*([^)]*)' $$job.out | tail -n 1)"; \
 	  [ $$status -eq 0 ] || exit $$status; done
 endef
+
+# four-state simulation of the netlist $(2) with the bench $(3), top $(4), plusargs $(5), in the folder $(1);
+# cells and SRAMs run on the kit's models without delays
+KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+define simulate
+	mkdir -p $(1)
+	cd $(1) && $(SIMULATOR) sim -nospecify -DFUNCTIONAL $(addprefix -v ,$(KIT_MODELS)) \
+	  $(abspath $(2)) $(abspath $(3)) --top $(4) $(5) > $(4).log 2>&1; status=$$?; \
+	  grep -h "PASS\|FAIL\|chain" $(4).log; exit $$status
+endef
