@@ -5,7 +5,7 @@ import os
 import random
 import sys
 
-from neman_pu_model import (BINS, COLUMNS, DEFAULT_CONFIG, ROWS, Cycle, NemanPU, element, event_words,
+from neman_pu_model import (BINS, COLUMNS, DEFAULT_CONFIG, ROWS, SEEDS, Cycle, NemanPU, element, event_words,
                             format_expect_line, format_stim_line, histogram_bin, is_maximum, process_event,
                             region_histograms, remove_seed_windows, sum_at, unpack_event, window_sums)
 
@@ -141,7 +141,7 @@ SEPARATED = [(1, c) for c in range(1, 32, 4)] + [(5, c) for c in range(3, 32, 4)
 
 # runs
 
-def workload(rng_seed):
+def workload(rng_seed, seeds=SEEDS):
     run = Run("workload", rng_seed)
     rng = run.rng
     run.reset()
@@ -159,7 +159,7 @@ def workload(rng_seed):
     return run
 
 
-def reset_run(rng_seed):
+def reset_run(rng_seed, seeds=SEEDS):
     run = Run("reset", rng_seed)
     rng = run.rng
     run.reset()
@@ -181,7 +181,7 @@ def reset_run(rng_seed):
     run.idle(30)
 
     # reset during a beat train
-    run.event(single_deposits(SEPARATED[:8]))
+    run.event(single_deposits(SEPARATED[:seeds]))
     run.slot_tail([(5, 0x1111)])
     run.event(single_deposits(SEPARATED[1:16:2]))
     for address in range(12):
@@ -212,7 +212,7 @@ def reset_run(rng_seed):
     run.slot_tail()
 
     # reset with status words queued
-    run.event(single_deposits(SEPARATED[:8]))
+    run.event(single_deposits(SEPARATED[:seeds]))
     run.slot_tail()
     run.event(random_event(rng, (2, 4)))
     run.slot_tail()
@@ -249,7 +249,7 @@ def reset_run(rng_seed):
     return run
 
 
-def malformed(rng_seed):
+def malformed(rng_seed, seeds=SEEDS):
     run = Run("malformed", rng_seed)
     rng = run.rng
     run.reset()
@@ -330,7 +330,7 @@ def malformed(rng_seed):
     return run
 
 
-def packets(rng_seed):
+def packets(rng_seed, seeds=SEEDS):
     run = Run("packets", rng_seed)
     rng = run.rng
     run.reset()
@@ -385,7 +385,7 @@ def packets(rng_seed):
     return run
 
 
-def corners(rng_seed):
+def corners(rng_seed, seeds=SEEDS):
     run = Run("corners", rng_seed)
     rng = run.rng
     run.reset()
@@ -466,11 +466,11 @@ def corners(rng_seed):
     return run
 
 
-def dr1(rng_seed):
+def dr1(rng_seed, seeds=SEEDS):
     run = Run("dr1", rng_seed)
     rng = run.rng
     run.reset()
-    counts = [8, 2, 8, 1, 8, 0, 7, 3, 8, 8, 2, 12, 1]
+    counts = [seeds, 2, seeds, 1, seeds, 0, seeds - 1, 3, seeds, seeds, 2, 12, 1]
     changes = {4: [(0, 80)], 8: [(0, 30), (1, 3)], 10: [(4, 50)]}
     for index, count in enumerate(counts):
         positions = rng.sample(SEPARATED, count)
@@ -481,7 +481,7 @@ def dr1(rng_seed):
     return run
 
 
-def dr2(rng_seed):
+def dr2(rng_seed, seeds=SEEDS):
     run = Run("dr2", rng_seed)
     rng = run.rng
     run.reset()
@@ -527,11 +527,21 @@ def dr2(rng_seed):
         for column in rng.sample(range(COLUMNS), 5):
             deposit(rng, grid, row + rng.randint(-1, 1), column, rng.randint(40, 120), reach=2)
         event(grid)
+
+    # each window position at its own bin, with the rows beside a seed below the median and the seed row above
+    for index, median in enumerate((10, 10, 14, 14)):
+        for _ in range(40):
+            grid = knife_event(rng, DEFAULT_CONFIG["bin_shift"], [(median, "both")] * 2, split_seeds(index, seeds))
+            if grid:
+                break
+        else:
+            raise RuntimeError("no split event for median %d" % median)
+        event(grid)
     run.idle(70)
     return run
 
 
-def dr4(rng_seed):
+def dr4(rng_seed, seeds=SEEDS):
     run = Run("dr4", rng_seed)
     rng = run.rng
     run.reset()
@@ -549,7 +559,7 @@ def dr4(rng_seed):
     return run
 
 
-def dr6(rng_seed):
+def dr6(rng_seed, seeds=SEEDS):
     run = Run("dr6", rng_seed)
     run.reset()
     pairs = [(0, 7), (1, 6), (2, 5), (3, 4)]
@@ -569,7 +579,7 @@ def dr6(rng_seed):
     return run
 
 
-def dr7(rng_seed):
+def dr7(rng_seed, seeds=SEEDS):
     run = Run("dr7", rng_seed)
     run.reset()
     for row, column in [(3, 0), (3, 1), (3, 31), (3, 30), (0, 0), (7, 31), (5, 0)]:
@@ -586,7 +596,7 @@ def dr7(rng_seed):
     return run
 
 
-def dr9(rng_seed):
+def dr9(rng_seed, seeds=SEEDS):
     run = Run("dr9", rng_seed)
     rng = run.rng
     run.reset()
@@ -663,10 +673,10 @@ def knife_errors(counts, median, side):
     return below, at
 
 
-def remaining_counts(grid, bin_shift):
+def remaining_counts(grid, bin_shift, count):
     sums = window_sums(unpack_event(event_words(grid)))
     config = dict(DEFAULT_CONFIG, bin_shift=bin_shift)
-    seeds = process_event(event_words(grid), config)["seeds"]
+    seeds = process_event(event_words(grid), config, count)["seeds"]
     return seeds, remove_seed_windows(region_histograms(sums, bin_shift), sums, seeds, bin_shift)
 
 
@@ -686,9 +696,11 @@ def knife_event(rng, bin_shift, targets, seeds, steps=3000):
                 centre = low if (column - phase) % COLUMNS < COLUMNS // 2 else high
                 values[row][column] = max(0, centre // 9 + rng.randint(-1, 1))
 
-    # flat surroundings at one level, then the deposits; an offset seed wins its ties by the row rule
+    # flat surroundings at one level, held at zero for a split seed, then the deposits; an offset seed wins its ties
+    # by the row rule
     room = ELEMENT_LIMIT - flat - 8
     seeds = [(row, column, shape, room * share // 100) for row, column, shape, share in seeds]
+    fixed = set()
     for row, column, shape, _ in seeds:
         centres = [(row, column)]
         if shape == "offset":
@@ -696,12 +708,21 @@ def knife_event(rng, bin_shift, targets, seeds, steps=3000):
         for centre_row, centre_column in centres:
             for r in range(max(0, centre_row - 2), min(ROWS, centre_row + 3)):
                 for dc in range(-2, 3):
-                    values[r][(centre_column + dc) % COLUMNS] = flat
+                    values[r][(centre_column + dc) % COLUMNS] = 0 if shape == "split" else flat
+                    if shape == "split":
+                        fixed.add((r, (centre_column + dc) % COLUMNS))
     for row, column, shape, amount in seeds:
         if shape == "point":
             values[row][column] += amount
         elif shape == "offset":
             values[row + (1 if row < 4 else -1)][(column + 1) % COLUMNS] += amount
+        elif shape == "split":
+            # the seed row sums to 2 * edge - 2 and the rows beside it to edge - 1, on either side of the median bin
+            edge = targets[row // 4][0] * width
+            high = (edge + width + 1) // 2
+            for r in (row - 1, row + 1):
+                values[r][column % COLUMNS] += high
+                values[r][(column + 1) % COLUMNS] += edge - 1 - high
         else:
             for r, c in window_of(row, column):
                 values[r][c] += amount // 10
@@ -772,7 +793,7 @@ def knife_event(rng, bin_shift, targets, seeds, steps=3000):
         delta = edge + margin - field.sum(row, column) if error > 0 else edge - 1 - margin - field.sum(row, column)
         er, ec = rng.choice(window_of(row, column))
         delta = max(-values[er][ec], min(ELEMENT_LIMIT - values[er][ec], delta))
-        if (er, ec) in frozen or not delta:
+        if (er, ec) in frozen or (er, ec) in fixed or not delta:
             continue
         move(er, ec, delta)
         nearby = [(r, (ec + dc) % COLUMNS) for r in range(max(0, er - 2), min(ROWS, er + 3)) for dc in range(-2, 3)]
@@ -793,7 +814,7 @@ def knife_event(rng, bin_shift, targets, seeds, steps=3000):
             grid[r][c] = element(em, values[r][c] - em)
 
     # the model must agree
-    found, remaining = remaining_counts(grid, bin_shift)
+    found, remaining = remaining_counts(grid, bin_shift, len(positions))
     if sorted((r, c) for _, r, c in found) != sorted(positions):
         return None
     if any(knife_errors(remaining[region], *targets[region]) != (0, 0) for region in (0, 1)):
@@ -801,21 +822,44 @@ def knife_event(rng, bin_shift, targets, seeds, steps=3000):
     return grid
 
 
-def density_seeds(index):
-    # a pair across the phi wrap, an overlapping pair across the region boundary, a pair in one column pair
-    # far apart in eta, and two seeds whose windows hold sums below their deposits; the two middle pairs take
-    # turns at ranks 4 and 5, and the overlap takes one or two positions so that N changes parity
+def density_seeds(index, seeds):
+    # a pair across the phi wrap and an overlapping pair across the region boundary, then up to the seed count a
+    # pair in one column pair far apart in eta, two seeds whose windows hold sums below their deposits and a spare
+    # pair; the overlap and the pair beside it swap between ranks 2 to 3 and 4 to 5, and the overlap takes one or
+    # two positions so that N changes parity
     wrap = [(3, 31, "point"), (6, 0, "point")]
     overlap = [(2, 6, "block"), (4, 5 if index // 4 % 2 else 4, "block")]
     mates = [(6, 12, "point"), (1, 11, "point")]
     low = [(6, 18, "offset"), (1, 24, "offset")]
-    layout = wrap + (mates + overlap if index // 2 % 2 else overlap + mates) + low
+    spare = [(5, 15, "point"), (2, 15, "point")]
+
+    # with too few seeds for both, the mates and the low pair take turns
+    others = mates + low
+    if seeds < len(wrap + overlap + others) and index // 8 % 2:
+        others = low + mates
+    others = (others + spare)[:seeds - len(wrap + overlap)]
+    middle = others[:2]
+    layout = wrap + (middle + overlap if index // 2 % 2 else overlap + middle) + others[2:]
+
     turn = index % 3 - 1
-    seeds = []
-    for (row, column, shape), share in zip(layout, (100, 96, 90, 86, 80, 76, 70, 66)):
+    placed = []
+    for (row, column, shape), share in zip(layout, (100, 96, 90, 86, 80, 76, 70, 66, 60, 56)):
         row = ROWS - 1 - row if index % 2 else row
-        seeds.append((row, (column + turn) % COLUMNS, shape, share))
-    return seeds
+        placed.append((row, (column + turn) % COLUMNS, shape, share))
+    return placed
+
+
+def split_seeds(index, seeds):
+    # split seeds at rows 1 and 6, which can share a band of five columns, and at two of rows 2 to 5 in bands of
+    # their own, then point seeds two to a band up to the seed count; every other event moves them one column on
+    turn = index % 2
+    singles = [(2, 4), (3, 5)][index // 2 % 2]
+    placed = [(row, 2 + turn, "split", 0) for row in (1, 6)]
+    placed += [(row, 5 * band + 7 + turn, "split", 0) for band, row in enumerate(singles)]
+    for number in range(seeds - len(placed)):
+        band = 3 + number // 2
+        placed.append(((1, 6)[number % 2], 5 * band + 2 + turn, "point", 100 - 4 * number))
+    return placed
 
 
 def density_plan():
@@ -843,7 +887,7 @@ def density_plan():
     return plan
 
 
-def density(rng_seed):
+def density(rng_seed, seeds=SEEDS):
     run = Run("density", rng_seed)
     rng = run.rng
     run.reset()
@@ -853,9 +897,9 @@ def density(rng_seed):
     run.packet(0, 1)
     run.packet(1, plan[0][0])
     for index, (bin_shift, targets) in enumerate(plan):
-        seeds = density_seeds(index)
+        layout = density_seeds(index, seeds)
         for _ in range(40):
-            grid = knife_event(rng, bin_shift, targets, seeds)
+            grid = knife_event(rng, bin_shift, targets, layout)
             if grid:
                 break
         else:
@@ -873,8 +917,8 @@ RUNS = [
 ]
 
 
-def build_runs():
-    return [build(seed) for build, seed in RUNS]
+def build_runs(seeds=SEEDS):
+    return [build(rng_seed, seeds) for build, rng_seed in RUNS]
 
 
 def write_run(run, model, directory):
@@ -890,13 +934,13 @@ def write_run(run, model, directory):
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Write the Neman-PU bench cases.")
     parser.add_argument("--out", default=os.path.join(REPOSITORY, "tests", "cases"))
-    parser.add_argument("--seeds", type=int, default=8)
+    parser.add_argument("--seeds", type=int, default=SEEDS)
     parser.add_argument("--quiet", action="store_true")
     args = parser.parse_args(argv)
 
     os.makedirs(args.out, exist_ok=True)
     total = 0
-    for run in build_runs():
+    for run in build_runs(args.seeds):
         model = NemanPU(args.seeds)
         write_run(run, model, args.out)
         total += len(run.cycles)

@@ -12,6 +12,7 @@ LAST_WORD_EDGE = 17
 FIRST_BEAT_EDGE = 48
 QUEUE_DEPTH = 16
 BINS = 32
+SEEDS = 6
 
 TYPE_RHO = 1
 TYPE_JET = 2
@@ -117,7 +118,7 @@ def local_maxima(sums):
     return [(r, c) for c in range(COLUMNS) for r in range(ROWS) if is_maximum(sums, r, c)]
 
 
-def seed_list(sums, seeds=8):
+def seed_list(sums, seeds=SEEDS):
     entries = [(sum_at(sums, r, c), r, c) for r, c in local_maxima(sums)]
     entries.sort(key=lambda entry: (-entry[0], entry[2], entry[1]))
     return entries[:seeds]
@@ -211,7 +212,7 @@ def jet_list(et, seed_entries, rho2, config):
     return jets
 
 
-def process_event(words, config, seeds=8):
+def process_event(words, config, seeds=SEEDS):
     et = unpack_event(words)
     sums = window_sums(et)
     seed_entries = seed_list(sums, seeds)
@@ -252,7 +253,7 @@ def event_beats(number, result):
 # cycle model at the ports
 
 class NemanPU:
-    def __init__(self, seeds=8):
+    def __init__(self, seeds=SEEDS):
         if not 6 <= seeds <= 10:
             raise ValueError("SEEDS must be 6 to 10")
         self.seeds = seeds
@@ -437,7 +438,7 @@ def main(argv=None):
     parser = argparse.ArgumentParser(description="Run the Neman-PU port model on a stimulus file.")
     parser.add_argument("stim", help="NAME.stim")
     parser.add_argument("--expect", help="compare with NAME.expect")
-    parser.add_argument("--seeds", type=int, default=8)
+    parser.add_argument("--seeds", type=int, default=SEEDS)
     parser.add_argument("--print", dest="print_lines", action="store_true", help="print the expect lines")
     args = parser.parse_args(argv)
 

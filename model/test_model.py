@@ -180,11 +180,16 @@ def test_cases_are_reproduced(tmp_path):
     assert total // 2 < 15000
 
 
+@pytest.fixture(scope="module", params=[6, 8, 10])
+def seeds(request):
+    return request.param
+
+
 @pytest.fixture(scope="module")
-def runs():
+def runs(seeds):
     models = {}
-    for run in gen_cases.build_runs():
-        pu = NemanPU()
+    for run in gen_cases.build_runs(seeds):
+        pu = NemanPU(seeds)
         pu.run(run.cycles)
         models[run.name] = (run, pu)
     return models
@@ -215,12 +220,12 @@ def test_malformed_case(runs):
     assert {1, 17} <= gaps and len(gaps) >= 3
 
 
-def test_reset_case(runs):
+def test_reset_case(runs, seeds):
     run, pu = runs["reset"]
     assert len(pu.resets) >= 4
 
     # beat out and words queued
-    replay = NemanPU()
+    replay = NemanPU(seeds)
     seen = []
     for cycle in run.cycles:
         if not cycle.rst_n and replay.out_valid and replay.queue:
@@ -232,17 +237,16 @@ def test_reset_case(runs):
     falls = [n for n in range(1, len(run.cycles)) if run.cycles[n - 1].rst_n and not run.cycles[n].rst_n]
     held = [n for n in falls if run.cycles[n - 1].in_cfg or run.cycles[n - 1].in_valid]
     assert len(held) >= 4
-    replay = NemanPU()
+    replay = NemanPU(seeds)
     outputs = replay.run(run.cycles)
     words = [output.out_data for output in outputs[held[-1]:] if output.out_valid and output.out_data >> 28 == 3]
     assert words == [model.ack_word(0, 0x24)]
     assert replay.events[-1]["config"]["jet_threshold"] == 0x24
 
 
-@pytest.mark.parametrize("seeds", [6, 8, 10])
 def test_packets_case_fills_the_queue(seeds):
     pu = NemanPU(seeds)
-    pu.run(gen_cases.packets(104).cycles)
+    pu.run(gen_cases.packets(104, seeds).cycles)
     beats = 1 + (seeds + 1) // 2
     assert pu.largest_queue == 2 * beats + 2
 
@@ -284,7 +288,7 @@ def knife_edges(events):
     return edges
 
 
-def test_density_case(runs):
+def test_density_case(runs, seeds):
     _, pu = runs["density"]
     events = kept(pu)
     edges = knife_edges(events)
@@ -292,28 +296,55 @@ def test_density_case(runs):
         assert edges[region, "above"] == set(range(model.BINS - 1))
         assert edges[region, "below"] == set(range(1, model.BINS))
     assert {event["config"]["bin_shift"] for event in events} == set(range(8))
-    assert all(len(event["jets"]) == 8 for event in events)
+    assert all(len(event["jets"]) == seeds for event in events)
 
-    # overlapping windows, windows across the wrap and across rows 3 and 4, in every event
+    # overlapping windows, windows across the wrap and across rows 3 and 4, and a jet in each region, in every event
     for event in events:
         windows = [set(model.seed_window_positions([seed])) for seed in event["seeds"]]
         assert any(a & b for i, a in enumerate(windows) for b in windows[i + 1:])
         assert any({0, 31} <= {column for _, column in window} for window in windows)
         assert any({3, 4} <= {row for row, _ in window} for window in windows)
+        assert {model.region_of(jet[1]) for jet in event["jets"]} == {0, 1}
 
 
-def test_knife_edge_count_needs_the_edges(monkeypatch):
+def test_knife_edge_count_needs_the_edges(monkeypatch, seeds):
     monkeypatch.setattr(gen_cases, "knife_errors", lambda *arguments: (0, 0))
-    pu = NemanPU()
-    pu.run(gen_cases.density(112).cycles)
+    pu = NemanPU(seeds)
+    pu.run(gen_cases.density(112, seeds).cycles)
     edges = knife_edges(kept(pu))
     assert all(len(bins) < 16 for bins in edges.values())
 
 
-def test_design_review_cases(runs):
+def rho2_with_bin_from(event, position, source_row):
+    # one removed position takes the bin of another row of its column
+    sums = model.window_sums(model.unpack_event(event["words"]))
+    shift = event["config"]["bin_shift"]
+    histograms = model.region_histograms(sums, shift)
+    for (row, column), arrived in model.seed_window_positions(event["seeds"]).items():
+        source = source_row if (row, column) == position else row
+        histograms[model.region_of(row)][model.histogram_bin(model.sum_at(sums, source, arrived), shift)] -= 1
+    return [model.rho2_of_bin(model.median_bin(histogram), shift) for histogram in histograms]
+
+
+def wrong_rows_seen(events):
+    # the seed row against the rows beside it, in each window column
+    seen = set()
+    for event in events:
+        for _, row, column in event["seeds"]:
+            for dr, source in ((-1, row), (1, row), (0, row - 1), (0, row + 1)):
+                for dc in (-1, 0, 1):
+                    position = (row + dr, (column + dc) % model.COLUMNS)
+                    if not (0 <= position[0] < model.ROWS and 0 <= source < model.ROWS):
+                        continue
+                    if rho2_with_bin_from(event, position, source) != event["rho2"]:
+                        seen.add((row, column % 2, dr, dc, source - position[0]))
+    return seen
+
+
+def test_design_review_cases(runs, seeds):
     _, pu = runs["dr1"]
     counts = [len(event["seeds"]) for event in pu.events]
-    assert any(a == 8 and b <= 2 for a, b in zip(counts, counts[1:]))
+    assert any(a == seeds and b <= 2 for a, b in zip(counts, counts[1:]))
     assert len({event["config"]["jet_threshold"] for event in pu.events}) > 1
 
     _, pu = runs["dr2"]
@@ -322,6 +353,9 @@ def test_design_review_cases(runs):
     assert any(seed[2] in (0, 31) for event in kept(pu) for seed in event["seeds"])
     assert any(seed[1] in (3, 4) for event in kept(pu) for seed in event["seeds"])
     assert any(sum(jet[1] < 4 for jet in event["jets"]) >= 3 for event in kept(pu))
+    wanted = {(row, parity, dr, dc, source) for row in range(1, model.ROWS - 1) for parity in (0, 1)
+              for dr, source in ((-1, 1), (1, -1), (0, -1), (0, 1)) for dc in (-1, 0, 1)}
+    assert wanted <= wrong_rows_seen(kept(pu))
 
     _, pu = runs["dr6"]
     events = kept(pu)

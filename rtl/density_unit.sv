@@ -14,9 +14,6 @@ module density_unit #(
   input  logic [7:0]          cfg_area_edge1,
   input  logic [7:0]          cfg_area_edge2,
   input  logic [SEEDS-1:0]    stage_valid,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [SEEDS*13-1:0] stage_sum,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [SEEDS*3-1:0]  stage_row,
   input  logic [SEEDS*5-1:0]  stage_col,
   input  logic [SEEDS*45-1:0] stage_bins,

@@ -31,14 +31,15 @@ module event_store (
   logic [255:0] dout_a;
   logic [255:0] dout_b;
 
-  // bank of the event being re-read, taken before the next start can toggle bank_select
+  // bank of the event being re-read, loaded at edge 22; a start registered at edge 21 already shows
+  // in bank_select and is taken out
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_bank <= 1'b0;
       mux_bank <= 1'b0;
     end else begin
-      if (sched[20]) begin
-        read_bank <= bank_select;
+      if (sched[21]) begin
+        read_bank <= bank_select ^ sched[0];
       end
       if (sched[24]) begin
         mux_bank <= read_bank;

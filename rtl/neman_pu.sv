@@ -1,5 +1,5 @@
 module neman_pu #(
-  parameter int SEEDS = 8
+  parameter int SEEDS = 6
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -49,7 +49,6 @@ module neman_pu #(
 
   // seed list and density
   logic [SEEDS-1:0]    stage_valid;
-  logic [SEEDS*13-1:0] stage_sum;
   logic [SEEDS*3-1:0]  stage_row;
   logic [SEEDS*5-1:0]  stage_col;
   logic [SEEDS*45-1:0] stage_bins;
@@ -135,7 +134,6 @@ module neman_pu #(
     .cand_col    (cand_col),
     .cand_bins   (cand_bins),
     .stage_valid (stage_valid),
-    .stage_sum   (stage_sum),
     .stage_row   (stage_row),
     .stage_col   (stage_col),
     .stage_bins  (stage_bins)
@@ -155,7 +153,6 @@ module neman_pu #(
     .cfg_area_edge1 (cfg_area_edge1),
     .cfg_area_edge2 (cfg_area_edge2),
     .stage_valid    (stage_valid),
-    .stage_sum      (stage_sum),
     .stage_row      (stage_row),
     .stage_col      (stage_col),
     .stage_bins     (stage_bins),

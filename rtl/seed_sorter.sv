@@ -13,7 +13,6 @@ module seed_sorter #(
   input  logic [4*5-1:0]      cand_col,
   input  logic [4*45-1:0]     cand_bins,
   output logic [SEEDS-1:0]    stage_valid,
-  output logic [SEEDS*13-1:0] stage_sum,
   output logic [SEEDS*3-1:0]  stage_row,
   output logic [SEEDS*5-1:0]  stage_col,
   output logic [SEEDS*45-1:0] stage_bins
@@ -191,7 +190,6 @@ module seed_sorter #(
   always_ff @(posedge stage_clk) begin
     for (int s = 0; s < SEEDS; s++) begin
       stage_bins[45*s +: 45] <= list_entry[s][65:21];
-      stage_sum[13*s +: 13] <= list_entry[s][20:8];
       stage_col[5*s +: 5] <= list_entry[s][7:3];
       stage_row[3*s +: 3] <= list_entry[s][2:0];
     end
