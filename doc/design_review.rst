@@ -5,7 +5,8 @@ The plan of Neman-PU (*Neman-PU plan*) was reviewed before design work. Every fa
 concrete case worked through the plan, and the plan was fixed as the table says. The last column names the
 bench run (by its ``test=`` argument) or the layout run that covers the fault. Where that run does not exist
 yet, the table says that it is still to come. Work that changes the architecture is reviewed in the same way,
-and its faults are added as new rows.
+and its faults are added as new rows. DR12 comes from a later review of the specification, and DR13 from
+the review of a change to the broadcast stage.
 
 .. list-table::
    :header-rows: 1
@@ -24,8 +25,8 @@ and its faults are added as new rows.
        while it was still being built.
      - high
      - Seeds are staged at edge 24, loaded into the accumulators at edge 27 and held there to edge 47. The
-       configuration moves in three copies, taken at edges 4, 24 and 27, and every per-event register is read
-       within 20 edges of its load (*Neman-PU plan*, section Per-event registers).
+       configuration moves with the event in copies taken at edges 18, 21 and 28 (and bin_shift at edge 1),
+       and every per-event register is read within 20 edges of its load (*Neman-PU plan*, section Per-event registers).
      - ``test=dr1``, back-to-back events with falling seed counts and a threshold change in mid-stream.
    * - DR2
      - A region with a background of 2 in every element and four jets in rows 0 to 3 has about 80 of its 128
@@ -42,8 +43,8 @@ and its faults are added as new rows.
        at SEEDS = 10, over the ECO limit of 300 cells added or moved.
      - medium
      - Flags are formed at the broadcast stage, the flag is ORed into the threshold pass, and the full-scale
-       select acts on the two fields of a beat after the jet-list select. The estimate is about 220 cells at
-       SEEDS = 8 and 250 at SEEDS = 10.
+       select acts on the two fields of a beat after the jet-list select. As built, the flags come from the read
+       registers beside the band-sum adders, and the estimate is about 232 cells at SEEDS = 6.
      - The ECO run's cell count against 300, from its frozen figures. Still to come.
    * - DR4
      - With the accumulators' clock enabled only during the re-read (edges 25 to 42), they missed the seed
@@ -51,7 +52,8 @@ and its faults are added as new rows.
        With the median stage enabled only while a next event arrived, an isolated event never formed rho.
      - medium
      - Every enable is given in schedule edges, counted from every accepted start and registered one edge
-       ahead (*Neman-PU plan*, section Clock gates).
+       ahead, except the output stage's, which must follow its arrivals in the same cycle (*Neman-PU plan*,
+       section Clock gates).
      - ``test=dr4``, a single isolated event and the last event before a long idle gap, with rho and every
        jet checked.
    * - DR5
@@ -108,3 +110,28 @@ and its faults are added as new rows.
      - None. The ECO defines saturation on the seed element, so the rule is kept as defined and is stated
        with this case in *Neman-PU plan*, section Saturation ECO.
      - The patched bench of the ECO, with this case and its expected result. Still to come.
+   * - DR12
+     - A single deposit in row 4, column *c*, on an empty background gives equal 3 x 3 sums in rows 3 to 5
+       of columns *c* − 1 to *c* + 1. The earliest column wins across columns. In column *c* − 1, row 3 wins
+       its tie with row 4 by the stated exception, and row 5 wins its tie as the row farther from the centre.
+       Both (3, *c* − 1) and (5, *c* − 1) are maxima, and the deposit gives two jets of equal ET. The same
+       deposit in row 3 gives one.
+     - medium, kept
+     - None for this revision, and the rule stays as specified. Any same-column order that treats both eta
+       edges alike ranks a centre row lowest, and a deposit in that row gives two maxima. The only order
+       without the fault ranks rows nearer the centre higher. Since S(1, *c*) contains every element of
+       S(0, *c*), row 1 would then always win over row 0, so rows 0 and 7 could never hold a seed,
+       area_edge2 would have no use and the configuration interface would change.
+     - ``test=dr6``, whose mirrored deposits in rows 3 and 4 give one and two jets, and the model's unit test
+       test_single_deposit_in_row_4_gives_two_maxima.
+   * - DR13
+     - The event store broadcasts band sums, the five-row sum around each row for both columns of a word,
+       in place of the 16 element ETs that each accumulator would mask and add. Checked cases: a seed in row
+       0 or 1 (the band is cut at row 0 exactly as the 5 x 5 window is), a seed in column 0 or 31 (columns
+       -2 to 33 arrive in the words, so no wrap logic is needed), and back-to-back events (the band sums
+       are registered once per word, within two edges of their read). No fault was found. The saturation
+       flags can no longer be formed from the broadcast and move to the read registers.
+     - none
+     - Kept. It saves about 1,200 cells at SEEDS = 8. The ECO's place and cell count follow it (*Neman-PU
+       plan*, section Saturation ECO).
+     - Every bench run, through the jet ETs, and ``test=corners`` for the edge rows and wrap columns.

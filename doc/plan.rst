@@ -25,11 +25,12 @@ Parameter SEEDS
 ---------------
 
 SEEDS is the number of seeds kept per event, and the number of jets per event follows it. It sets the length
-of the seed list and of its staging copy, the number of seed_accumulator instances, the edges of window
+of the seed list and of its staging register, the number of seed_accumulator instances, the edges of window
 removal, the slots of the jet list and the number of output beats. It therefore moves the cell count more
-than any other choice. The RTL default is 8. After the first synthesis SEEDS is set between 6 and 10 so that
-the cell count comes nearest 32,000. The delivered value is not fixed yet, and figures that depend on it are
-given for 8 and for 10.
+than any other choice, by about 1,700 cells a seed. Trial synthesis of the full RTL gave 37,359 cells at
+SEEDS = 6, 40,709 at 8 and 45,641 at 10 (run record *R01 seed count from trial synthesis*), against a plan of
+about 32,000. SEEDS is therefore 6, which is the RTL default, and the figures in this plan are given for 6.
+The schedule has room for up to 10 seeds.
 
 Units
 -----
@@ -44,37 +45,39 @@ Units
      - place
    * - input stage
      - input_stage
-     - input registers, framing with its slot counter, event count, configuration decode, configuration
-       staging register, copy 1, in_ready
+     - input registers, framing with its slot counter, event count, schedule bus, configuration decode,
+       configuration staging register, copy 1, acknowledgement and status words, in_ready
      - south-west, at the west pins
    * - window unit
      - window_unit
-     - element ET, column sums, 3 x 3 sums, maxima flags, histogram bins of every sum
+     - own bin_shift copy, element ET, three-row column sums, 3 x 3 sums, histogram bins of every sum,
+       maxima, one candidate per 2 x 2 block with the bins of its window
      - south-west
    * - seed list
      - seed_sorter
      - sorted list of SEEDS entries (S, row, column and the bins of the nine sums of the window, 66 bits),
-       second-pass staging register with copy 2
+       staging register
      - south-west
    * - density unit
      - density_unit
-     - two live histograms, their copy, window removal, median search, rho registers, subtraction terms
+     - two live histograms, copy 2, histogram copy, window removal, median search, rho2 registers,
+       subtraction terms
      - south-west
    * - event store
      - event_store
-     - eight sram_64x64, bank control, bank mux and read register of each bit, element-ET broadcast
+     - eight sram_64x64, bank control, bank mux and read register of each bit, band sums
      - stack, strips, south-east
    * - seed accumulators
      - seed_accumulator (SEEDS instances)
-     - position, 5 x 5 sum and subtraction term of one seed
+     - position, valid bit and 5 x 5 sum of one seed
      - south-east
    * - jet builder
      - jet_builder
-     - copy 3, subtraction, threshold, jet list
+     - accumulator control, copy 3, seed copy, subtraction, threshold, jet list, beat assembly
      - south-east
    * - output stage
      - output_stage
-     - beat assembly, message queue of 16 words, output registers
+     - message queue of 16 words, output registers
      - south-east, at the east pins
    * - wrappers
      - sram_64x64, clock_gate, reset_sync
@@ -84,20 +87,25 @@ Units
 The input registers sit at the west pins. From them the event words go to the window unit and up the west
 strip to the SRAM channels. The seed list and the density unit work beside the window unit in the
 south-west. The read data leave the channels from their read registers and come down the east strip to the
-element-ET broadcast in the south-east, which gives every seed accumulator the 16 element ETs of one word at
-each edge. Each accumulator adds the elements of its own five rows and five columns. The jet builder
-subtracts, applies the threshold and compacts the jet list, and the output stage sends the beats from
-registers beside the east pins. Four groups of signals cross the south region from west to east: the
-acknowledgement and status words, the seed positions at edge 27, the subtraction terms at edge 41 and the
-rho words at edge 48.
+broadcast stage of the event store in the south-east. For each of the two columns of a word, this stage
+forms the sum of the five rows around every row, cut at rows 0 and 7, and registers these 16 band sums of
+12 bits for all the accumulators. Each accumulator adds the band sum of its seed's row in the five columns
+around the seed. The jet builder subtracts, applies the threshold, compacts the jet list and assembles the
+beats, and the output stage sends them from registers beside the east pins. Besides the schedule bus, these
+signals cross the south region from west to east: the acknowledgement and status words, jet_threshold and
+the event number of copy 1, the seed positions of the staging register, and the subtraction terms and rho2
+words of the density unit.
 
 Schedule
 --------
 
 Edge 0 is the clock edge that registers an event's start word at the pins, and edge *n* follows it by *n*
-edges. The schedule is the same for every accepted start. With starts 21 edges apart up to three events are
-in flight. At edges 42 to 52, for example, one event sends its beats, the next is in its second pass and a
-third is arriving.
+edges. The input stage marks every accepted start on a 56-bit schedule bus, sched. Its bit 0 is the start
+itself, decoded from the registered pins, and the other bits are a shift register behind it, so sched[*n*] is
+high in the cycle after edge *n* and a register enabled by sched[*n*] loads at edge *n* + 1. Every unit
+times its steps from this bus, so the schedule is the same for every accepted start. With starts 21 edges
+apart up to three events are in flight. At edges 42 to 51, for example, one event finishes its second pass
+and sends its beats, the next starts its second pass and a third is arriving.
 
 .. list-table::
    :header-rows: 1
@@ -109,81 +117,126 @@ third is arriving.
    * - 0 to 17
      - input words registered at the west pins
      - input stage
+   * - 1
+     - bin_shift copied from the staging register into the window unit
+     - window unit
    * - 1 to 18
      - bank writes, word *k* at edge *k* + 1
      - event store
-   * - 1 to 21
-     - element ET, 3 x 3 sums, maxima flags and bins, histogram increments from edge 5
-     - window unit, density unit
+   * - 1 to 18
+     - element ET and three-row column sums, word *k* at edge *k* + 1
+     - window unit
+   * - 2
+     - live histograms cleared
+     - density unit
+   * - 3 to 19
+     - 3 x 3 sums and their bins, columns −1 to 32, two an edge
+     - window unit
    * - 4
+     - seed list emptied
+     - seed list
+   * - 5 to 20
+     - candidates of columns 2\ *m* and 2\ *m* + 1 at edge 5 + *m*, up to four an edge, and histogram
+       increments
+     - window unit, density unit
+   * - 6 to 21
+     - candidates merged into the seed list, the list final at edge 21
+     - seed list
+   * - 18
      - copy 1 taken from the configuration staging register
      - input stage
-   * - 5 to 23
-     - seed merges, the list final at edge 23
-     - seed list
+   * - 21
+     - copy 2 taken from copy 1
+     - density unit
    * - 22
-     - live histograms copied to the median stage
+     - read bank selected, live histograms copied to the median stage
      - density unit
    * - 24
-     - seed list and copy 1 copied to the second-pass staging register (copy 2), read bank selected
-     - seed list, event store
-   * - 25 to 24 + SEEDS
-     - window removal, one seed an edge
-     - density unit
+     - seed list copied to the staging register
+     - seed list
+   * - 25
+     - bank mux selected
+     - event store
    * - 25 to 42
      - re-read, word *k* at edge 25 + *k*
      - event store
+   * - 25 to 24 + SEEDS (30)
+     - window positions and bins of one seed an edge registered for removal
+     - density unit
    * - 26 to 43
      - read data registered in the channels
      - event store
+   * - 26 to 25 + SEEDS (31)
+     - window positions removed from the histogram copy
+     - density unit
    * - 27
-     - seed positions loaded into the accumulators, sums cleared, jet_threshold copied (copy 3)
-     - accumulators, jet builder
+     - seed positions loaded into the accumulators, sums cleared
+     - accumulators
    * - 27 to 44
-     - element ET broadcast
+     - band sums of word *k* at edge 27 + *k*
      - event store
+   * - 28
+     - copy 3 taken from copy 1
+     - jet builder
    * - 28 to 45
      - 5 x 5 accumulation, word *k* at edge 28 + *k*
      - accumulators
-   * - 35 to 37
-     - cumulative counts and median bin of each region
+   * - 26 + SEEDS (32)
+     - median bin of each region final
      - density unit
-   * - 38
-     - rho of both regions registered
-     - density unit
-   * - 39 to 40
-     - subtraction term ceil(rho2 x A / 32) of each seed, in two stages
+   * - 27 + SEEDS (33)
+     - rho2 x area products final
      - density unit
    * - 41
-     - subtraction terms written into the accumulators
-     - accumulators
+     - rho2 of both regions and the subtraction term of each seed registered
+     - density unit
    * - 46
-     - subtraction
+     - subtraction, seed positions and valid bits copied
      - jet builder
    * - 47
      - threshold and jet list
      - jet builder
-   * - 48 to 48 + ceil(SEEDS / 2)
-     - rho beat, then the jet beats
+   * - 48
+     - rho beat registered at the east pins
+     - output stage
+   * - 49 to 48 + ceil(*J* / 2)
+     - jet beats
      - output stage
 
-The bank that takes an event is written again by the event after next from edge 43, so the re-read must take
-edges 25 to 42 and has no spare edge. The seed list must therefore be final at edge 23 and staged at edge
-24, six edges after the last bank write. The accumulators hold a seed from edge 27 to edge 47, which is the
-full 21 edges, so they have no spare edge either. Spare cycles under the latency limit can only be spent
-after the accumulation. At SEEDS = 8 the median stage is idle at edges 33 and 34.
+The bank that takes an event is written again by the event after next from edge 43, so the re-read ends at
+edge 42 and, at one word an edge, starts at edge 25. The accumulators are loaded at edge 27, when the band
+sums of word 0 reach them, and the jet builder reads their sums and positions for the last time at edge 46,
+one edge before the next event loads them at edge 48. The seed list is final at edge 21 and is staged at
+edge 24, which is edge 3 of an event that starts 21 edges later, so the list is emptied at edge 4. Spare
+cycles under the latency limit can only be spent after the accumulation.
+
+The median stage is laid out for up to 10 seeds. Its median bins and products are registered at every edge
+of its clock, so they are final one and two edges after the last removal (edges 36 and 37 at SEEDS = 10),
+and the results are taken at edge 41 whatever SEEDS is.
 
 Window removal takes the seeds in rank order and skips a position that a seed of lower rank has already
 removed. Each position is removed at the bin that its seed entry carries from the maximum test, so a window
 across the phi wrap uses the sums of the arrived columns −1 or 32, and where windows overlap the seed of
 lowest rank gives the bin, as *Neman-PU interface*, section Pileup density, requires.
 
+The live histograms and their copy keep cumulative counts, the number of entries at or below each of bins 0
+to 30. Bin 31 of the copy holds the number *N* of entries left, which starts at 128. The median bin is the
+lowest bin whose count, doubled, reaches *N*, so no prefix sum is needed. The counts of the copy are signed.
+A window across the wrap removes the bin of an arrived column, which can differ from the bin counted for
+column 0 or 31, so a count can fall below zero or below that of a lower bin.
+
+The subtraction term ceil(rho2 x *A* / 32) is formed in the density unit. It takes the product of 2\ *b* + 1,
+for the median bin *b*, and the area of each row class in each region, with a rounding constant added, and
+shifts it by bin_shift. Each seed takes the term of its own row at edge 41, and the jet builder subtracts it
+at edge 46.
+
 Per-event registers
 -------------------
 
 A per-event register is loaded at a fixed edge of its event and loaded again 21 edges later by the next
 event. It must be read no later than 20 edges after its load. A register that counts or accumulates is
-loaded at its first write of the event, which overwrites it instead of adding to it.
+loaded at its first write of the event, which overwrites it instead of adding to it. The table gives the
+edges at SEEDS = 6.
 
 .. list-table::
    :header-rows: 1
@@ -194,99 +247,148 @@ loaded at its first write of the event, which overwrites it instead of adding to
      - loaded
      - last read
      - edges
-   * - slot counter
+   * - slot counter and slot break flag
      - input stage
      - 1
      - 21
      - 20
-   * - copy 1 (configuration, event number, kept bit)
+   * - write bank select and event count
      - input stage
+     - 1
+     - 21
+     - 20
+   * - bin_shift of the window unit
+     - window unit
+     - 1
+     - 19
+     - 18
+   * - live histograms
+     - density unit
+     - 2
+     - 22
+     - 20
+   * - seed list
+     - seed list
      - 4
      - 24
      - 20
-   * - write bank select
-     - event store
-     - 1
+   * - copy 1 (configuration and event number)
+     - input stage
      - 18
-     - 17
-   * - live histograms
+     - 28
+     - 10
+   * - copy 2 (bin_shift and areas)
      - density unit
-     - 5
+     - 21
+     - 41
+     - 20
+   * - read bank select
+     - event store
      - 22
-     - 17
-   * - seed list
-     - seed list
-     - 5
-     - 24
-     - 19
+     - 42
+     - 20
    * - histogram copy
      - density unit
      - 22
-     - 37
-     - 15
-   * - second-pass staging register with copy 2
+     - 40
+     - 18
+   * - staging register
      - seed list
      - 24
-     - 39
-     - 15
-   * - read bank select and kept bit
+     - 41
+     - 17
+   * - bank mux select
      - event store
-     - 24
-     - 42
+     - 25
+     - 43
      - 18
    * - accumulator positions and valid bits
      - accumulators
      - 27
-     - 47
-     - 20
+     - 46
+     - 19
    * - accumulator sums
      - accumulators
      - 27
      - 46
      - 19
-   * - copy 3 (jet_threshold)
+   * - copy 3 (jet_threshold and event number)
      - jet builder
-     - 27
-     - 47
-     - 20
-   * - rho registers (rho2 of both regions, event number, kept bit)
-     - density unit
-     - 38
+     - 28
      - 48
-     - 10
-   * - subtraction terms in the accumulators
-     - accumulators
+     - 20
+   * - rho2 registers
+     - density unit
+     - 41
+     - 48
+     - 7
+   * - subtraction terms
+     - density unit
      - 41
      - 46
      - 5
-   * - jet ET
+   * - seed copy (position, valid bit, jet ET)
      - jet builder
      - 46
-     - 47
-     - 1
-   * - jet list and jet count
+     - 51
+     - 5
+   * - jet list
      - jet builder
      - 47
-     - 52 or 53
-     - 5 or 6
+     - 51
+     - 4
 
-The last read of the jet list is the last jet beat, at edge 48 + ceil(SEEDS / 2).
+The last read of the seed copy and of the jet list is the last jet beat, at edge 48 + ceil(SEEDS / 2). The
+window pipeline, the candidates, the read registers and the band sums hold one word or one pair of columns
+and are read within two edges of their load.
 
-The configuration moves with the event in three copies. Copy 1 takes the configuration staging register at
-edge 4, together with the event number and the kept bit. Copy 2 takes copy 1 at edge 24 in the second-pass
-staging register and serves the median stage and the subtraction terms. Copy 3 takes jet_threshold from
-copy 2 at edge 27 for the threshold at edge 47. Copy 3 is clocked by the accumulators' gate, because the jet
-builder's clock does not run at edge 27.
+The read bank select is loaded at edge 22. A start registered at edge 21 already shows in the input
+stage's bank select at that point, so the event store takes it back out. Loaded at edge 21, the register
+would have been read at edge 42, the edge at which the next event loads it.
 
-Copy 1 is taken at edge 4 and not at the start, because edge 4 is the earliest load that the copy at edge 24
-can read within 20 edges. It still holds the value of the start. Every slot edge from 1 to 17 of a kept
-event carries a word, so no packet reaches the staging register between edges 1 and 18, and a packet in the
-cycle before the start is already in it at edge 0. A dropped event may take a later packet into its copy,
-but that copy is never used.
+The configuration reaches the units in four copies, all equal to the staging register at the event's start.
 
-The kept bit of copy 1 is cleared when the event's slot breaks, at edge 21 at the latest. It travels in copy
-1 because the framing starts the next slot at edge 21 and cannot hold it until edge 24. A dropped event
-reaches the staging register with its kept bit clear, so it is not re-read and sends no beats.
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 36 14 14
+
+   * - copy
+     - unit
+     - fields
+     - taken at
+     - from
+   * - window copy
+     - window unit
+     - bin_shift
+     - 1
+     - staging register
+   * - copy 1
+     - input stage
+     - all five registers, event number
+     - 18
+     - staging register
+   * - copy 2
+     - density unit
+     - bin_shift, area_full, area_edge1, area_edge2
+     - 21
+     - copy 1
+   * - copy 3
+     - jet builder
+     - jet_threshold, event number
+     - 28
+     - copy 1
+
+Copy 1 still holds the value of the start at edge 18. A packet in the cycle before the start reaches the
+staging register at edge 0. Every slot edge from 1 to 17 of a kept event carries a word, so the next packet
+can be registered at edge 18 at the earliest and is written at edge 19. A slot that is dropped may take a
+later packet into its copy, but that copy is never used. Copy 3 is clocked by a gate of its own that the
+accumulate enable opens at edges 27 to 47, because the jet builder's main gate opens only at edge 45.
+
+There is no kept bit. When a slot breaks, the input stage clears the event's bits of the schedule bus at the
+next edge, so a dropped event loses every later step of its schedule, and every enable from sched[21] on
+belongs to a kept event. A slot can break as late as slot edge 20, so loads enabled by sched[20] or earlier
+(copy 1 and copy 2 among them) can still happen for a dropped event. None of them comes
+before the previous event's last read of the same register, and the dropped event's values are never read.
 
 Clocking
 --------
@@ -322,50 +424,111 @@ Clock gates
 ~~~~~~~~~~~
 
 The clock gates are sg13g2_slgcp_1 cells behind clock_gate, with the test enable on scan_en, so every gate
-is open in mode shift. Each enable is counted from every accepted start by the schedule and registered one
-edge ahead of the window that it opens. At the full event rate the windows of consecutive events overlap
-or abut for the window and accumulator gates, which then never close, while the other gates open for part of
-every 21 edges. Each seed_accumulator instance has its own gate.
+is open in mode shift. A gate latches its enable in the low phase of clk and passes the next rising edge.
+The enables come from the schedule bus, so they follow every accepted start and, for a dropped slot, stop at
+the break. Each is a register output: either a bit of sched from 1 up, or a register that takes the OR of a
+range of bits one edge ahead. The window gate must pass edge 1, so its enable is registered at edge 0,
+before sched[0] exists, and the enable register also decodes a start word at the pins. The list and live
+gates, whose enable registers take sched[22:0], pass edge 2 first. There are 11 gates and one
+more for each seed accumulator, 17 at SEEDS = 6.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 54 30
+   :widths: 14 16 40 16 14
 
    * - gate
+     - module
      - registers
-     - enabled at edges
+     - enable
+     - edges
    * - window
-     - window unit, seed list and second-pass staging register, live histograms
+     - window_unit
+     - bin_shift copy, column and 3 x 3 sums, bins, comparisons, candidates, histogram valid
+     - register, from the pins and sched[22:0]
      - 1 to 24
+   * - list
+     - seed_sorter
+     - seed list
+     - register, sched[22:0]
+     - 2 to 24
+   * - stage
+     - seed_sorter
+     - staging register
+     - sched[23]
+     - 24
+   * - live
+     - density_unit
+     - live histograms
+     - register, sched[22:0]
+     - 2 to 24
+   * - config
+     - density_unit
+     - copy 2
+     - sched[20]
+     - 21
    * - median
-     - histogram copy, window removal, median search, rho registers, subtraction terms
+     - density_unit
+     - histogram copy, window positions and bins, median bins, products
+     - register, sched[39:20]
      - 22 to 41
-   * - accumulators
-     - element-ET broadcast, seed accumulators, copy 3
+   * - result
+     - density_unit
+     - rho2 registers, subtraction terms
+     - sched[40]
+     - 41
+   * - broadcast
+     - event_store
+     - band sums
+     - accumulate_enable, register, sched[45:25]
+     - 27 to 47
+   * - accumulate
+     - seed_accumulator, one each
+     - position, valid bit, 5 x 5 sum
+     - accumulate_enable
+     - 27 to 47
+   * - copy
+     - jet_builder
+     - copy 3
+     - accumulate_enable
      - 27 to 47
    * - jet
-     - jet ET, jet list
+     - jet_builder
+     - seed copy, jet ET, jet list
+     - register, sched[45:43]
      - 45 to 47
    * - output
-     - message queue, output registers
-     - while a beat, an acknowledgement or a status word is pending or arriving, and one edge after the
-       last, which clears out_valid, out_last and out_data
+     - output_stage
+     - message queue and its pointers, output registers
+     - OR of beat, acknowledgement, status, queue held and out_valid
+     - as needed
 
-The input stage with its configuration registers, the bank control, the read registers in the channels, the
-SRAM clock pins and the reset synchronizer run on the ungated clock. The channels stay ungated so that the
-SRAM clock pins and the read registers share ungated leaves. A register with a single load edge keeps its
-own load enable, because its gate stays open for the whole window.
+The output gate is the one exception to a registered enable. Acknowledgement and status words are decoded
+from the registered pins in the cycle before they enter the queue, and a registered enable would delay them
+by an edge, so its enable is the OR of the event beat, the acknowledgement, the status word, a non-empty
+queue and out_valid. The last term opens the gate for one edge after the last word, which clears out_valid,
+out_last and out_data.
+
+At the full event rate the windows of consecutive events overlap or abut for the window, list, live,
+broadcast, accumulate and copy gates, which then never close. The median gate closes at edge 42 of every
+event, and the stage, config, result and jet gates open for one to three edges in 21. The input stage with the
+schedule bus, the configuration registers and copy 1, the enable registers, the bank selects, the read
+registers in the channels, the SRAM clock pins and the reset synchronizer run on the ungated clock. The
+channels stay ungated so that the SRAM clock pins and the read registers share ungated leaves. A register
+loaded at one edge either has a gate of its own for that edge (the staging register, copy 2, the rho2
+registers and the subtraction terms) or keeps a load enable under a wider gate (the window unit's bin_shift,
+copy 3, the accumulators, the seed copy and the jet list).
 
 Clock structure
 ~~~~~~~~~~~~~~~
 
-The sinks are about 6,500 flip-flops, the eight SRAM clock pins and the clock-gate cells. A placed trunk of
-clock buffers with non-default wires (twice the width and twice the spacing) runs from the pin on Metal5 east
-across the south region and on Metal4 up the west and east strips. Its taps are in the west and east halves
-of the south region and at the west and east end of each channel. The tree below each tap is built by
-clock-tree synthesis with at most 8 sinks on a leaf, and at most 6 on the leaves of the accumulators. In each
-channel the west tap drives the two SRAM clock pins, which sit at the middle of the pin edge, and the read
-registers of bits 0 to 31. The east tap drives the read registers of bits 32 to 63.
+The sinks are about 5,000 flip-flops (5,022 registers in trial synthesis at SEEDS = 6), the eight SRAM clock
+pins and the 17 clock gates. A placed trunk of clock buffers with non-default wires (twice the width and
+twice the spacing) runs from the pin on Metal5 east across the south region and on Metal4 up the west and
+east strips. Its taps are in the west and east halves of the south region and at the west and east end of
+each channel. The tree below each tap is built by clock-tree synthesis with at most 8 sinks on a leaf, and at
+most 6 on the leaves of the accumulators. In each channel the west tap drives the two SRAM clock pins, which
+sit at the middle of the pin edge, and the read registers of bits 0 to 31. The east tap drives the read
+registers of bits 32 to 63.
 
 Insertion delay must stay at or below 2.7 ns, matching the other slices, and skew at or below 0.6 ns at the
 slow corner over every sink. The SRAM clock pins count as sinks and are balanced with the registers, not
@@ -377,10 +540,11 @@ Reset and scan
 rst_n is asynchronous and active low. reset_sync asserts the internal reset as soon as rst_n falls and
 releases it at the second rising edge of clk after rst_n rises. in_ready is a reset register and rises at
 the third edge. The internal reset is buffered as an ordinary net and timed for recovery and removal against
-clk. It reaches the control state (valid bits, framing, counters, the configuration staging register with
-its defaults, bank control and SRAM enables, queue pointers) and every output register (in_ready, out_valid,
-out_last, out_data). Other datapath registers are not reset and are qualified by valid bits. No SRAM is
-accessed while the logic is in reset.
+clk. It reaches the control state (the schedule bus, framing, counters, valid bits, gate enables, the
+configuration staging register with its defaults, the bank selects and the queue pointers) and every output
+register (in_ready, out_valid, out_last, out_data). Other datapath registers are not reset and are qualified
+by valid bits or by the schedule. The SRAM enables are decoded from reset registers, so no SRAM is accessed
+while the logic is in reset.
 
 With test_mode high, rst_n drives the internal reset directly, and the two synchronizer flip-flops are held
 in reset. When test_mode falls, the internal reset is asserted at once and released two edges later, so
@@ -389,9 +553,9 @@ leaving mode shift always starts the block from reset.
 Every flip-flop apart from the two of the synchronizer is an sg13g2_sdfrbp scan flip-flop, with its reset
 input tied inactive where the register is not reset. The synchronizer flip-flops are kept off the chains.
 There are eight chains, scan_in[7:0] to scan_out[7:0], balanced to within one flip-flop and stitched in
-placement order after global placement. At 6,500 flip-flops a chain holds about 813, and a load takes about
-16.3 µs at 20 ns. The RTL declares the scan ports and ties scan_out low until the chains are stitched. In mode
-shift every port has a budget of 30% of the scan_clk period (6 ns).
+placement order after global placement. With about 5,020 flip-flops a chain holds about 628, and a load takes
+about 12.6 µs at 20 ns. The RTL declares the scan ports and ties scan_out low until the chains are stitched.
+In mode shift every port has a budget of 30% of the scan_clk period (6 ns).
 
 Floorplan
 ---------
@@ -400,8 +564,9 @@ Outline
 ~~~~~~~
 
 The core is 1.6 times as tall as it is wide and starts at 52% utilization, standard cells and SRAMs counted
-over the core area. The estimate in section Sizes gives a core of about 1,157 µm by 1,851 µm. The outline is
-fixed at RTL freeze, and the positions below scale with it.
+over the core area. The estimate in section Sizes gives a core of about 1,157 µm by 1,851 µm, and the first
+placement, of the design at SEEDS = 8, gave 1,171.68 µm by 1,886.22 µm. The outline is fixed at RTL freeze
+from the measured area of the delivered design, and the positions below scale with it.
 
 SRAM stack
 ~~~~~~~~~~
@@ -490,8 +655,8 @@ Regions
      - input registers within about 100 µm of the west pins, framing and configuration, window unit, seed
        list, density unit, reset synchronizer
    * - south-east
-     - element-ET broadcast, seed accumulators, jet builder, output stage with its registers beside the
-       east pins
+     - broadcast stage with the band sums, seed accumulators, jet builder, output stage with its registers
+       beside the east pins
 
 Pins and routing layers
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -644,24 +809,49 @@ Sizes
 SRAMs and standard cells
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each SRAM is 784.48 µm by 64.36 µm, 50,489 µm², and the eight take 403,913 µm². The standard-cell area is
-estimated from about 6,500 sg13g2_sdfrbp_1 at 68.95 µm² (448,175 µm²) and about 26,000 other cells at an
-average of 10 µm² (260,000 µm²). That is 708,175 µm², taken as 710,000 µm² for some 32,500 cells. These are
-planned figures, and the cell count and area come from synthesis.
+Each SRAM is 784.48 µm by 64.36 µm, 50,489 µm², and the eight take 403,913 µm². The plan estimated the
+standard cells from about 6,500 sg13g2_sdfrbp_1 at 68.95 µm² (448,175 µm²) and about 26,000 other cells at an
+average of 10 µm² (260,000 µm²). That is 708,175 µm², taken as 710,000 µm² for some 32,500 cells.
+
+Trial synthesis of the full RTL gave the counts below (run record *R01 seed count from trial synthesis*). The
+design has fewer registers than planned and more other cells, most of them in the bin counters of the density
+unit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - SEEDS
+     - cells
+     - registers
+   * - 6
+     - 37,359
+     - 5,022
+   * - 8
+     - 40,709
+     - 5,399
+   * - 10
+     - 45,641
+     - 5,776
 
 Core size
 ~~~~~~~~~
 
-At 52% the core is (710,000 + 403,913) / 0.52 = 2,142,000 µm². With the height 1.6 times the width, the width
-is sqrt(2,142,000 / 1.6) = 1,157 µm and the height 1,851 µm. The outline is fixed at RTL freeze from the
-measured area after synthesis and joins the targets then.
+At 52% the estimate gives a core of (710,000 + 403,913) / 0.52 = 2,142,000 µm². With the height 1.6 times the
+width, the width is sqrt(2,142,000 / 1.6) = 1,157 µm and the height 1,851 µm.
+
+The first placement took the netlist at SEEDS = 8 (run record *R02 first placement at SEEDS = 8*). Its
+floorplan counted 743,735 µm² of standard cells, every flip-flop at the size of the scan flip-flop, and with
+the 403,913 µm² of SRAM at 52% it gave a core of 1,171.68 µm by 1,886.22 µm and a die of 1,187.04 µm by
+1,901.34 µm. The delivered netlist at SEEDS = 6 has 3,350 fewer cells and 377 fewer registers. The outline is
+fixed at RTL freeze from the measured area of the delivered design and joins the targets then.
 
 Stack, strips and channels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The stack is 4 x (2 x 64.36 + 60) + 3 x 7.56 = 777.6 µm tall, which leaves 1,074 µm for the south region.
-Each strip is (1,157 − 784.5) / 2 = 186 µm wide, 387 Metal4 tracks at 0.48 µm, for one 256-bit bus and its
-control. Standard cells fill the remaining 1.72 mm² at about 41% on average.
+The stack is 4 x (2 x 64.36 + 60) + 3 x 7.56 = 777.6 µm tall, which leaves 1,074 µm of the estimated core
+for the south region. Each strip is (1,157 − 784.5) / 2 = 186 µm wide, 387 Metal4 tracks at 0.48 µm, for one
+256-bit bus and its control. Standard cells fill the remaining 1.72 mm² at about 41% on average.
 
 Channel *k* carries slice *k* of both buses. At any cut across the channel about 64 data wires pass, the
 write bits whose pins lie farther east and the read bits whose registers lie farther west. With about 12
@@ -675,14 +865,15 @@ no overflow in any channel.
 Latency and message queue
 -------------------------
 
-The last beat of an event is loaded at edge 48 + ceil(*J* / 2) for *J* jets, at the latest edge 52 at
-SEEDS = 8 and edge 53 at SEEDS = 10. The first input word is registered at edge 0, so the last jet word is
-seen 53 or 54 cycles after the first input word, against the limit of 56. One event leaves every 21 cycles.
+The last beat of an event is loaded at edge 48 + ceil(*J* / 2) for *J* jets, at the latest edge 51 at
+SEEDS = 6. The first input word is registered at edge 0, so a testbench that samples the outputs at every
+edge sees the last jet word 52 cycles after the first input word, against the limit of 56. One event leaves
+every 21 cycles.
 
 The message queue holds 16 words. It takes up to two words at an edge (the acknowledgement before the status
 word, at a gap) and gives one. *Neman-PU interface*, section Message queue, bounds its fill at 2\ *B* + 2
-words with *B* = 1 + ceil(SEEDS / 2) beats an event. That is 12 words at SEEDS = 8 and 14 at SEEDS = 10,
-which leaves two words spare at the largest SEEDS.
+words with *B* = 1 + ceil(SEEDS / 2) beats an event. At SEEDS = 6 *B* is 4 and the bound is 10 words, which
+leaves six spare. At SEEDS = 10 the bound would be 14.
 
 Saturation ECO
 --------------
@@ -695,49 +886,55 @@ seed is at row 2, column 9, and the jet is reported as 254 with the default conf
 review*, DR11). Macros, clock tree, power grid and pins are frozen, and at most 300 cells may be added or
 moved. The base layout allows for the change from the first floorplan.
 
-The ECO changes the design in these places:
+The raw EM and hadronic fields exist only in the read registers of the channels and on the read bus that
+comes down the east strip to the element-ET adders of the broadcast stage. The broadcast register holds band
+sums, from which no element can be recovered, so the flags are formed from the read bus. For a seed in row *r*
+and column *c*, the seed element is lane 8 x (*c* mod 2) + *r* of word *c* div 2 + 1. The ECO changes the
+design in these places:
 
-- A flag for each of the 16 elements of a word, formed beside the element-ET adders of the broadcast stage in
-  the south-east, where the raw fields arrive.
-- One flip-flop per seed with the accumulators, cleared at edge 27 and set when the seed's own element
-  passes in the re-read, at edge 28 + *k* for word *k*.
-- The flag ORed into the seed's threshold pass at edge 47, and carried into the jet list in one more
-  flip-flop per slot on the accumulators' leaves. That flip-flop holds the flag with a load enable until the
-  last beat, since the accumulators take the next event at edge 48.
-- The full-scale select on the ET fields, applied per beat after the jet-list select, so that it covers two
-  16-bit fields whatever SEEDS is.
+- A flag for each of the 16 lanes, formed from the read bus beside the element-ET adders in the south-east
+  and not registered. The read registers hold word *j* after edge 26 + *j*, one edge before its band sums
+  reach the accumulators.
+- In each accumulator, a pick of its seed element's flag while the read registers hold the seed's own word,
+  which is when broadcast_index equals *c* div 2, and a flip-flop that is cleared at the seed load (edge 27)
+  and set by the pick at edge 28 + *c* div 2.
+- In each accumulator, a second flip-flop that copies the first at edge 46 under a load enable and holds it
+  through the last beat, since the accumulators take the next event at edge 48. Both flip-flops are on the
+  accumulators' leaves, whose gates pass edges 27 to 47.
+- In the jet builder, the held flag ORed into the seed's threshold pass at edge 47, and the full-scale select
+  after the jet-list select. Each word of a beat selects its slot's flag with its ET and then forces the
+  16-bit ET field to 0xFFFF, so the select covers two fields whatever SEEDS is.
 
 .. list-table::
    :header-rows: 1
-   :widths: 64 18 18
+   :widths: 80 20
 
    * - part
-     - SEEDS = 8
-     - SEEDS = 10
-   * - element flags (16 x 5 cells)
-     - 80
-     - 80
-   * - pick of the seed element (9 a seed)
-     - 72
-     - 90
-   * - capture flip-flop and threshold OR (2 a seed)
+     - cells at SEEDS = 6
+   * - element flags (16 x 6 cells)
+     - 96
+   * - buffers on the 16 flag nets to the accumulators
      - 16
-     - 20
-   * - flag in the jet list (about 3 a seed)
-     - 24
-     - 30
-   * - full-scale select (two 16-bit fields)
-     - 32
-     - 32
+   * - pick of the seed element, a 16-to-1 select and the word match (8 a seed)
+     - 48
+   * - capture flip-flop with its clear and set (3 a seed)
+     - 18
+   * - held flag with its load enable (2 a seed)
+     - 12
+   * - flag ORed into the threshold pass (1 a seed)
+     - 6
+   * - flag select and full-scale select of two 16-bit ET fields
+     - 36
    * - total
-     - 224
-     - 252
+     - 232
 
-The estimate is therefore about 220 to 250 cells, within the limit of 300. The 16 or 20 new flip-flops join
-the accumulators' leaves, which are built with at most 6 sinks so that each can take two, and the existing
-scan chains, two or three to a chain so that the chains stay within one flip-flop of each other. The
-registers of the broadcast stage, the accumulators and the jet builder keep stable names through synthesis
-and layout, so that the ECO script finds them, and the region of the accumulators and the jet builder is kept
+The estimate is therefore about 230 cells, within the limit of 300, which leaves about 70 for cells that the
+ECO's placement moves. The 12 new flip-flops join the accumulators' leaves, which are built with at most 6
+sinks so that each can take two, and the existing scan chains, one or two to a chain so that the chains stay
+within one flip-flop of each other. The flag path starts at the read registers like the band sums but ends at
+the capture flip-flops in the accumulators, so it is timed again in the ECO run. The read registers, the band
+sums and the registers of the accumulators and the jet builder keep stable names through synthesis and
+layout, so that the ECO script finds them, and the region of the accumulators and the jet builder is kept
 below 60% local density to leave room for the new cells.
 
 The ECO is a script on the routed database of the base revision, with the RTL change as a patch. The result
