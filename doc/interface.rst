@@ -4,7 +4,7 @@ Neman-PU interface
 Neman-PU takes one calorimeter event of 8 eta rows by 32 phi columns every 21 cycles of ``clk``, estimates
 the pileup density rho of each four-row region, and sends the jets found around the highest local maxima
 with rho subtracted. Everything in this document is seen at the ports. The parameter ``SEEDS`` (6 to 10) is
-the number of seeds kept per event; the delivered value is given in the plan.
+the number of seeds kept per event; the delivered value is 6.
 
 Timing is counted in rising edges of ``clk``. A value presented on an input in the cycle before edge *n* is
 registered at edge *n*. An output register loaded at edge *n* shows its value from edge *n* to edge *n* + 1,
@@ -43,13 +43,15 @@ Reset and modes
 ``clk`` after ``rst_n`` rises, and ``in_ready`` rises at the third. Any input cycle in which ``in_ready`` is
 high is accepted, the first one included. While the internal reset is asserted, ``in_ready``,
 ``out_valid``, ``out_last`` and ``out_data`` are 0. A reset drops every event in flight, empties the message
-queue, clears the event count and restores the default configuration. The event store is not cleared, since
+queue, clears the event count and restores the default configuration. A packet or status word that would
+enter the queue at an edge while the reset is asserted is lost with it. The event store is not cleared, since
 no word of it is read before it is written again.
 
 With ``test_mode`` high, ``rst_n`` drives the internal reset directly. When ``test_mode`` falls, the internal
 reset is asserted at once and released as after ``rst_n`` rises, so leaving mode shift always starts the
 block from reset. In mode shift (``test_mode`` and ``scan_en`` at 1, ``rst_n`` held high) the scan chains
-shift at every edge and no other output is defined.
+shift at every edge and no other output is defined. With ``test_mode`` high and ``scan_en`` low (scan
+capture) the outputs are not defined either.
 
 Element and event format
 ------------------------
@@ -239,7 +241,7 @@ enter. Take any interval of edges that ends when the queue is fullest. A train w
 the interval is paid for by those 18 edges. Since starts are 21 edges apart, at most three trains in the
 interval come from events that started before it, and the third of these started at most 11 edges before
 the interval, so that at least 7 of its words lie inside it. With at most one gap whose start lies before the
-interval, the queue holds at most 2 *B* + 2 words, 14 at ``SEEDS`` = 10. The bound on event beats is not
+interval, the queue holds at most 2 *B* + 2 words, 10 at ``SEEDS`` = 6 and 14 at 10. The bound on event beats is not
 affected, since beats never wait.
 
 Latency and throughput
@@ -247,8 +249,8 @@ Latency and throughput
 
 With events at the 21-cycle spacing, one event leaves every 21 cycles. The last beat of an event is loaded
 at edge 48 + ceil(*J* / 2), so a testbench that samples outputs at each edge sees it 49 + ceil(*J* / 2)
-edges after the edge at which the start word was registered: at most 53 at ``SEEDS`` = 8 and 54 at
-``SEEDS`` = 10, against a limit of 56.
+edges after the edge at which the start word was registered: at most 52 at ``SEEDS`` = 6, 53 at 8 and
+54 at 10, against a limit of 56.
 
 Where requests meet
 -------------------
