@@ -13,20 +13,30 @@ BLOCK := $(BUILD)/$(TOP)
 STAMPS := $(BLOCK)/stamps
 NETLIST := $(BLOCK)/synth/$(TOP).v
 ORFS_RESULTS := $(BLOCK)/orfs/results/ihp-sg13g2/$(TOP)/base
+ORFS_REPORTS := $(BLOCK)/orfs/reports/ihp-sg13g2/$(TOP)/base
 FLOORPLAN_ODB := $(ORFS_RESULTS)/2_floorplan.odb
 PLACE_ODB := $(ORFS_RESULTS)/3_place.odb
+CTS_ODB := $(ORFS_RESULTS)/4_cts.odb
+GLOBAL_ROUTE_ODB := $(ORFS_RESULTS)/5_1_grt.odb
+ROUTE_ODB := $(ORFS_RESULTS)/5_route.odb
+FINAL_ODB := $(ORFS_RESULTS)/6_final.odb
 FLOORPLAN_DEF := $(BLOCK)/floorplan/$(TOP).def
 PLACED_DEF := $(BLOCK)/place/$(TOP).def
+FINAL := $(BLOCK)/final/$(TOP)
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(abspath $(BLOCK))/orfs BLOCK_BUILD=$(abspath $(BLOCK)) FLOW_VARIANT=base \
   NUM_CORES=$(THREADS) OPENROAD_EXE=$(ROUTER_EXE)
 
-.PHONY: all synth floorplan place timing early check-floorplan equivalence model-test bench ci FORCE
+.PHONY: all synth floorplan place cts global-route route final timing early check-floorplan equivalence \
+  clock-report channel-overflow signoff model-test bench ci FORCE
 all: place timing early check-floorplan equivalence
 
 # A stage runs again when the contents of its inputs, its settings or the tools change, not their
 # dates. Each stamp lists their digests and is rewritten only when one of them differs.
+# A stage's settings are the flow settings up to the heading of the next stage.
+settings_before = $(shell sed '/^\# $(1)$$/,$$d' flow/config.mk | sha256sum | cut -c1-16)
+
 define digest
 	@mkdir -p $(@D)
 	@sha256sum $(1) > $@.new
@@ -53,11 +63,11 @@ $(NETLIST): $(STAMPS)/synth.sum
 synth: $(NETLIST)
 
 # floorplan, macros, pins, scan swap and power grid
-FLOORPLAN_INPUTS := $(NETLIST) constraints/func.sdc flow/config.mk flow/floorplan.tcl flow/tracks.tcl \
+FLOORPLAN_INPUTS := $(NETLIST) constraints/func.sdc flow/floorplan.tcl flow/tracks.tcl \
   flow/fastroute.tcl flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl flow/rows.tcl flow/pdn.tcl \
   flow/grid_check.tcl flow/export.tcl
 $(STAMPS)/floorplan.sum: $(FLOORPLAN_INPUTS) FORCE
-	$(call digest,$(FLOORPLAN_INPUTS),$(TOOL_VERSIONS) $(THREADS))
+	$(call digest,$(FLOORPLAN_INPUTS),$(TOOL_VERSIONS) $(THREADS) $(call settings_before,clock tree))
 
 $(FLOORPLAN_ODB): $(STAMPS)/floorplan.sum
 	$(ORFS) do-yosys do-1_synth do-floorplan
@@ -68,18 +78,108 @@ $(FLOORPLAN_DEF) $(ORFS_RESULTS)/2_floorplan.sdc: $(FLOORPLAN_ODB) ;
 floorplan: $(FLOORPLAN_ODB)
 
 # global placement, scan stitching, repair and legal placement
-PLACE_INPUTS := $(FLOORPLAN_ODB) $(ORFS_RESULTS)/2_floorplan.sdc flow/config.mk flow/scan_stitch.tcl \
+PLACE_INPUTS := $(FLOORPLAN_ODB) $(ORFS_RESULTS)/2_floorplan.sdc flow/scan_stitch.tcl \
   flow/place_repair.tcl flow/export.tcl
 $(STAMPS)/place.sum: $(PLACE_INPUTS) FORCE
-	$(call digest,$(PLACE_INPUTS),$(TOOL_VERSIONS) $(THREADS))
+	$(call digest,$(PLACE_INPUTS),$(TOOL_VERSIONS) $(THREADS) $(call settings_before,clock tree))
 
 $(PLACE_ODB): $(STAMPS)/place.sum
 	$(ORFS) do-place
 	$(call export_stage,3_place,place)
 
-$(PLACED_DEF): $(PLACE_ODB) ;
+$(PLACED_DEF) $(ORFS_RESULTS)/3_place.sdc: $(PLACE_ODB) ;
 
-place: $(PLACE_ODB)
+# unconstrained endpoints, constraints that match nothing, illegal macros and open supply pins,
+# in each mode
+PLACE_CHECK := $(BLOCK)/place/check.txt
+$(PLACE_CHECK): $(PLACE_ODB) constraints/func.sdc constraints/shift.sdc flow/place_check.tcl
+	rm -f $@
+	for mode in func shift; do \
+	  STAGE=$(abspath $(ORFS_RESULTS))/3_place SDC=$(CURDIR)/constraints/$$mode.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(ROUTER) flow/place_check.tcl > $(BLOCK)/place/check_$$mode.log 2>&1; status=$$?; \
+	  grep -h "^place check" $(BLOCK)/place/check_$$mode.log | sed "s/^/$$mode: /"; \
+	  [ $$status -eq 0 ] || { grep -h "^FAIL" $(BLOCK)/place/check_$$mode.log | head -n 20; exit 1; }; \
+	done
+	cat $(BLOCK)/place/check_func.log $(BLOCK)/place/check_shift.log | grep -h "^ok\|^place check" > $@
+
+place: $(PLACE_ODB) $(PLACE_CHECK)
+
+# clock trunk and trees, tap balance, constraints after the tree, setup and hold repair
+CTS_INPUTS := $(PLACE_ODB) $(ORFS_RESULTS)/3_place.sdc constraints/func.sdc flow/cts.tcl flow/cts_repair.tcl \
+  flow/export.tcl
+$(STAMPS)/cts.sum: $(CTS_INPUTS) FORCE
+	$(call digest,$(CTS_INPUTS),$(TOOL_VERSIONS) $(THREADS) $(call settings_before,global route))
+
+$(CTS_ODB): $(STAMPS)/cts.sum | $(PLACE_CHECK)
+	$(ORFS) do-cts
+	$(call export_stage,4_cts,cts)
+
+$(ORFS_RESULTS)/4_cts.sdc: $(CTS_ODB) ;
+
+cts: $(CTS_ODB)
+
+# antenna diodes at the SRAMs, global route and its repairs
+GLOBAL_ROUTE_INPUTS := $(CTS_ODB) $(ORFS_RESULTS)/4_cts.sdc flow/global_route.tcl
+$(STAMPS)/global_route.sum: $(GLOBAL_ROUTE_INPUTS) FORCE
+	$(call digest,$(GLOBAL_ROUTE_INPUTS),$(TOOL_VERSIONS) $(THREADS) $(call settings_before,detailed route))
+
+# The router writes a congestion report after each incremental route only where something
+# overflows, so the last one, or an empty file where it wrote none, is kept as the stage's result.
+CONGESTION := $(BLOCK)/global_route/congestion.rpt
+$(GLOBAL_ROUTE_ODB): $(STAMPS)/global_route.sum
+	rm -f $(ORFS_REPORTS)/congestion*.rpt $(CONGESTION)
+	$(ORFS) do-5_1_grt
+	mkdir -p $(BLOCK)/global_route
+	if [ -f $(ORFS_REPORTS)/congestion_post_recover_power.rpt ]; then \
+	  cp $(ORFS_REPORTS)/congestion_post_recover_power.rpt $(CONGESTION); else : > $(CONGESTION); fi
+
+$(ORFS_RESULTS)/5_1_grt.sdc $(CONGESTION): $(GLOBAL_ROUTE_ODB) ;
+
+global-route: $(GLOBAL_ROUTE_ODB)
+
+# detailed route, antenna repair, setup repair on extracted wires and fill cells
+ROUTE_INPUTS := $(GLOBAL_ROUTE_ODB) $(ORFS_RESULTS)/5_1_grt.sdc flow/route_repair.tcl flow/export.tcl
+$(STAMPS)/route.sum: $(ROUTE_INPUTS) FORCE
+	$(call digest,$(ROUTE_INPUTS),$(TOOL_VERSIONS) $(THREADS) $(shell sha256sum flow/config.mk))
+
+$(ROUTE_ODB): $(STAMPS)/route.sum
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call export_stage,5_route,route)
+
+$(ORFS_RESULTS)/5_route.sdc: $(ROUTE_ODB) ;
+
+route: $(ROUTE_ODB)
+
+# final database, DEF, netlist, parasitics and GDS
+# The DEF and the database are written before extraction, which drops the router's patches. The
+# GDS takes the kit's cells and the SRAM's layout, with pin shapes and labels already on the
+# datatypes that the kit's decks read (2 and 25).
+FINAL_INPUTS := $(ROUTE_ODB) $(ORFS_RESULTS)/5_route.sdc
+$(STAMPS)/final.sum: $(FINAL_INPUTS) FORCE
+	$(call digest,$(FINAL_INPUTS),$(TOOL_VERSIONS) $(THREADS) $(shell sha256sum flow/config.mk))
+
+$(FINAL).gds: $(STAMPS)/final.sum
+	$(ORFS) do-finish do-gds
+	mkdir -p $(BLOCK)/final
+	for kind in odb def v spef gds; do cp $(ORFS_RESULTS)/6_final.$$kind $(FINAL).$$kind; done
+
+$(FINAL_ODB) $(FINAL).def $(FINAL).v: $(FINAL).gds ;
+
+final: $(FINAL).gds
+
+# insertion delay, skew and fanout of the clock tree at each corner, each in a session of its own
+clock-report: $(FINAL).gds
+	for corner in slow fast; do \
+	  STAGE=$(abspath $(ORFS_RESULTS))/6_final CORNER=$$corner SDC=$(CURDIR)/constraints/func.sdc \
+	    PLATFORM_DIR=$(PLATFORM_DIR) $(ROUTER) flow/clock_report.tcl > $(BLOCK)/final/clock_$$corner.log 2>&1; \
+	  status=$$?; sed -n '/^clock report/,$$p' $(BLOCK)/final/clock_$$corner.log; [ $$status -eq 0 ] || exit 1; \
+	done
+
+# global-route overflow in the SRAM channels, and in the strips and the logic region
+channel-overflow: $(GLOBAL_ROUTE_ODB)
+	STAGE=$(abspath $(ORFS_RESULTS))/5_1_grt REPORT=$(abspath $(CONGESTION)) $(ROUTER) flow/channel_overflow.tcl \
+	  > $(BLOCK)/global_route/channel_overflow.log 2>&1; status=$$?; \
+	  sed -n '/^region/,$$p;/^FAIL/p' $(BLOCK)/global_route/channel_overflow.log; exit $$status
 
 # setup at the slow corner after placement
 TIMING_INPUTS := $(PLACE_ODB) flow/timing.tcl constraints/func.sdc
@@ -107,6 +207,17 @@ check-floorplan: $(PLACED_DEF) $(FLOORPLAN_DEF)
 equivalence: $(PLACED_DEF)
 	$(call prove_equivalence,$(BLOCK)/equivalence,$(BLOCK)/place/$(TOP).v,$(SYNTH_SOURCES),$(BLOCK)/synth/stages)
 
+# every stage from a clean build to GDS, the sign-off command and the project's own checks
+signoff:
+	rm -rf $(BLOCK)
+	$(MAKE) --no-print-directory final
+	@failed=0; \
+	signoff run signoff/$(TOP).toml -D build=$(BUILD) -j $(THREADS) --out $(BLOCK)/signoff || failed=$$((failed + 1)); \
+	for step in clock-report channel-overflow check-floorplan; do \
+	  $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "signoff: $$step FAILED"; }; \
+	done; \
+	test $$failed -eq 0
+
 # reference model checks
 model-test:
 	python3 -m pytest -q model/test_model.py
@@ -116,7 +227,7 @@ bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(BLOCK)/signoff-rtl
 
 # the checks of every landing, counted on the last line
-CI_STEPS := model-test bench place timing early check-floorplan equivalence
+CI_STEPS := model-test bench place timing early check-floorplan equivalence scan-shift reset-x
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -127,3 +238,15 @@ ci:
 	test $$failed -eq 0
 
 FORCE:
+
+# own checks by simulation, on the latest netlist
+SIM_NETLIST ?= $(BLOCK)/place/$(TOP).v
+CHAINED_FLOPS = $$(grep "^ *sg13g2_sdfrbp_" $(abspath $(SIM_NETLIST)) | grep -vc "u_reset_sync")
+
+# a pattern shifted through every scan chain
+scan-shift: $(SIM_NETLIST)
+	$(call simulate,$(BLOCK)/scan_shift,$(SIM_NETLIST),tb/scan_shift_tb.sv,scan_shift_tb,+flops=$(CHAINED_FLOPS))
+
+# no control output unknown after reset, from an unknown power-up state
+reset-x: $(SIM_NETLIST)
+	$(call simulate,$(BLOCK)/reset_x,$(SIM_NETLIST),tb/reset_x_tb.sv,reset_x_tb,)

@@ -64,7 +64,39 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAINS = 8
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 export SKIP_REPORT_METRICS = 1
-
-# clock tree and hold
 # hold into the SRAMs needs margin at the fast corner
 export HOLD_SLACK_MARGIN = 0.1
+# Extraction at the slow corner reads long read-bus wires behind small drivers up to 0.4 ns slower
+# than the estimates that repair works from, so repair keeps 0.3 ns of setup in hand until the
+# routed design is repaired on extracted wires.
+export SETUP_SLACK_MARGIN = 0.3
+
+# clock tree
+# cts.tcl places the trunk and its taps and builds the trees below them. Leaves take at most 8
+# sinks, the kit's fanout limit, and at most 6 in the seed accumulators. cts_repair.tcl then
+# balances the taps, reads the constraints again and repairs timing.
+export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
+export CTS_CLUSTER_SIZE = 8
+export ACCUMULATOR_CLUSTER_SIZE = 6
+export CTS_MAX_SKEW = 0.1
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+# Estimated wires read the long nets into the SRAMs up to 0.1 ns faster than extraction does. The
+# SRAM inputs have several ns of setup slack, so repair works to a hold uncertainty of 0.5 ns at
+# the SRAM clock pins, 0.45 ns above the constraints' own.
+export SRAM_HOLD_UNCERTAINTY = 0.5
+
+# global route
+# global_route.tcl sets the layers and their capacity for routing, and puts an antenna diode at
+# each SRAM pin that logic drives and at each gate that an SRAM drives.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+
+# detailed route
+# Antennas left after global route are repaired after detailed routing, in at most five rounds.
+# route_repair.tcl then repairs timing on extracted wires, with the capacitance 12% high at the
+# slow corner and 12% low at the fast one, and routes the changed nets again.
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_repair.tcl
+export ROUTED_CAPACITANCE = slow 1.12 fast 0.88
+export ROUTED_SETUP_MARGIN = 0.05
+export ROUTED_HOLD_MARGIN = 0.05

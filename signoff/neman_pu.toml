@@ -4,10 +4,13 @@ design = "design.json"
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
+[vars]
+build = "build"
+
 [files]
-synth = "build/neman_pu/synth/neman_pu.v"
-def = "build/neman_pu/final/neman_pu.def"
-gds = "build/neman_pu/final/neman_pu.gds"
+synth = "$build/neman_pu/synth/neman_pu.v"
+def = "$build/neman_pu/final/neman_pu.def"
+gds = "$build/neman_pu/final/neman_pu.gds"
 
 [[mode]]
 name = "func"
