@@ -21,9 +21,9 @@ define synthesize
 	SYNTH_SOURCES="$(addprefix $(abspath $(1))/sources/,$(3))" SYNTH_SDC=$(4) SYNTH_SDC_DIR=$(SIGNOFF_DIR) \
 	  $(SYNTHESIS) $(TOOLS_DIR)/synth.tcl > $(1)/synth.log 2>&1 || { tail -n 20 $(1)/synth.log; exit 1; }
 	grep -h "FLOW-040\|PROOF-001" $(1)/synth.log
-	# register cells drop the tag that synthesis appends to their names ($$_DFF_P_ and the like), because
+	# the tag that synthesis appends to register cell names ($$_DFF_P_ and the like) becomes _reg, because
 	# a dollar sign after an escaped bracket is not found when parasitics are read back
-	sed -i -E 's/\$$_DFFE?_[A-Z0-9]+_ / /' $(1)/$(2).v
+	sed -i -E 's/\$$_DFFE?_[A-Z0-9]+_ /_reg /' $(1)/$(2).v
 	! grep -q '\$$' $(1)/$(2).v
 endef
 
