@@ -29,7 +29,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
   NUM_CORES=$(THREADS) OPENROAD_EXE=$(ROUTER_EXE)
 
 .PHONY: all synth floorplan place cts global-route route final timing early check-floorplan equivalence \
-  clock-report channel-overflow signoff model-test bench ci FORCE
+  clock-report channel-overflow signoff power-sources picture scan-shift reset-x model-test bench ci FORCE
 all: place timing early check-floorplan equivalence
 
 # A stage runs again when the contents of its inputs, its settings or the tools change, not their
@@ -211,20 +211,31 @@ equivalence: $(PLACED_DEF)
 signoff:
 	rm -rf $(BLOCK)
 	$(MAKE) --no-print-directory final
+	$(MAKE) --no-print-directory power-sources
 	@failed=0; \
 	signoff run signoff/$(TOP).toml -D build=$(BUILD) -j $(THREADS) --out $(BLOCK)/signoff || failed=$$((failed + 1)); \
-	for step in clock-report channel-overflow check-floorplan; do \
+	for step in clock-report channel-overflow check-floorplan "scan-shift SIM_NETLIST=$(FINAL).v" "reset-x SIM_NETLIST=$(FINAL).v"; do \
 	  $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "signoff: $$step FAILED"; }; \
 	done; \
 	test $$failed -eq 0
+
+# feed points of the drop analysis, where the chip's TopMetal2 straps cross the TopMetal1 straps
+power-sources: $(FINAL).def flow/power_sources.py
+	python3 flow/power_sources.py $(FINAL).def signoff/power_sources.toml
+	git diff --stat -- signoff/power_sources.toml
+
+# a picture of the routed block
+picture: $(FINAL).def flow/picture.py
+	python3 flow/picture.py $(FINAL).def doc/layout.png --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	  --lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef --width 360
 
 # reference model checks
 model-test:
 	python3 -m pytest -q model/test_model.py
 
-# specification lock, design description, bench runs and mutants on the RTL
+# specification lock, design description, bench runs, coverage and mutants on the RTL
 bench:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(BLOCK)/signoff-rtl
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BLOCK)/signoff-rtl
 
 # the checks of every landing, counted on the last line
 CI_STEPS := model-test bench place timing early check-floorplan equivalence scan-shift reset-x

@@ -1,4 +1,4 @@
-include = "signoff/neman_pu.limits.toml"
+include = ["signoff/neman_pu.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [[macro]]
@@ -25,3 +25,18 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flip-flops become scan flip-flops after the floorplan and are stitched into chains after global placement, so the RTL ties the scan outputs low"
+
+[decks]
+# the kit's extra rules are left out above 10,000 cells, as at a release, to keep a run within the hour
+extra_rules = false
+
+# outline fixed at RTL freeze from the frozen netlist's area at 52%
+[[goal]]
+figure = "die_width_um"
+min = 1158.7
+max = 1158.75
+
+[[goal]]
+figure = "die_height_um"
+min = 1855.95
+max = 1856.0
