@@ -40,3 +40,15 @@ max = 1158.75
 figure = "die_height_um"
 min = 1855.95
 max = 1856.0
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous reset, asserted at once and released through the two-stage synchronizer in reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in test mode rst_n drives the internal reset directly past the synchronizer, and it is held high while the chains shift"
