@@ -21,10 +21,11 @@ define synthesize
 	SYNTH_SOURCES="$(addprefix $(abspath $(1))/sources/,$(3))" SYNTH_SDC=$(4) SYNTH_SDC_DIR=$(SIGNOFF_DIR) \
 	  $(SYNTHESIS) $(TOOLS_DIR)/synth.tcl > $(1)/synth.log 2>&1 || { tail -n 20 $(1)/synth.log; exit 1; }
 	grep -h "FLOW-040\|PROOF-001" $(1)/synth.log
-	# the tag that synthesis appends to register cell names ($$_DFF_P_ and the like) becomes _reg, because
-	# a dollar sign after an escaped bracket is not found when parasitics are read back
+	# the tag that synthesis appends to register cell names ($$_DFF_P_ and the like) becomes _reg, and
+	# names with a bracket before their end become plain, so that parasitics read back find every name
 	sed -i -E 's/\$$_DFFE?_[A-Z0-9]+_ /_reg /' $(1)/$(2).v
 	! grep -q '\$$' $(1)/$(2).v
+	python3 flow/plain_names.py $(1)/$(2).v
 endef
 
 # equivalence job $(2) in the folder $(1), with the keys $(3)
