@@ -52,7 +52,7 @@ define export_stage
 endef
 
 # synthesis
-SYNTH_INPUTS := $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk
+SYNTH_INPUTS := $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk flow/plain_names.py
 $(STAMPS)/synth.sum: $(SYNTH_INPUTS) FORCE
 	$(call digest,$(SYNTH_INPUTS),$(TOOL_VERSIONS) $(TOP) $(RTL_FILES))
 
