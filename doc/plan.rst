@@ -521,18 +521,31 @@ copy 3, the accumulators, the seed copy and the jet list).
 Clock structure
 ~~~~~~~~~~~~~~~
 
-The sinks are about 5,000 flip-flops (5,022 registers in trial synthesis at SEEDS = 6), the eight SRAM clock
-pins and the 17 clock gates. A placed trunk of clock buffers with non-default wires (twice the width and
-twice the spacing) runs from the pin on Metal5 east across the south region and on Metal4 up the west and
-east strips. Its taps are in the west and east halves of the south region and at the west and east end of
-each channel. The tree below each tap is built by clock-tree synthesis with at most 8 sinks on a leaf, and at
-most 6 on the leaves of the accumulators. In each channel the west tap drives the two SRAM clock pins, which
-sit at the middle of the pin edge, and the read registers of bits 0 to 31. The east tap drives the read
-registers of bits 32 to 63.
+The sinks are the 5,022 scan flip-flops, the eight SRAM clock pins and the 17 clock gates. A trunk of 22
+sg13g2_buf_16 buffers is placed before clock-tree synthesis, and its nets carry a non-default rule of twice
+the width and twice the spacing. From the clk pin it runs north to the middle height of the south region and
+across to the middle of the west strip, then east across the south region to the middle of the east strip,
+and from both of these points north up the strips to the middle height of the channels. A repeater is
+placed wherever a leg would be longer than 400 µm.
+
+Ten of the buffers are taps. The south region has one in each half, at the mean position of the sinks of
+that half. Each channel has one at either end, 10 µm outside the SRAM halo on the channel's centre line, and
+it takes the sinks of the strips and channels on its side of the stack's middle that lie nearer to this
+channel than to any other. The two SRAM clock pins of a channel, which sit at the middle of the pin edge, go
+to its west tap.
+
+Each clock gate is moved to the centre of its registers before the trees are built. The 17 gated trees are
+built first, with at most 6 sinks on a leaf in the accumulators and at most 8 elsewhere, and are then held
+as built, so that the trees below the taps take the delay behind every gate into account. The trees below
+the taps follow, with at most 8 sinks on a leaf. Every tree is built to a skew target of 0.1 ns. The taps
+are then balanced: each tap whose sinks are early gets a chain of sg13g2_buf_2 in front until the middle
+of its arrivals lies within half a buffer delay of the latest tap's. From then on the whole clock network
+is held through timing repair. The trunk and the upper levels of the trees are
+routed on Metal4 and Metal5.
 
 Insertion delay must stay at or below 2.7 ns, matching the other slices, and skew at or below 0.6 ns at the
 slow corner over every sink. The SRAM clock pins count as sinks and are balanced with the registers, not
-skewed. The split of these limits between the trunk and the tree is given in section Timing budgets.
+skewed. The figures of the routed block are given in section Timing budgets.
 
 Reset and scan
 --------------
@@ -564,58 +577,73 @@ Outline
 ~~~~~~~
 
 The core is 1.6 times as tall as it is wide and starts at 52% utilization, standard cells and SRAMs counted
-over the core area. The estimate in section Sizes gives a core of about 1,157 µm by 1,851 µm, and the first
-placement, of the design at SEEDS = 8, gave 1,171.68 µm by 1,886.22 µm. The outline is fixed at RTL freeze
-from the measured area of the delivered design, and the positions below scale with it.
+over the core area. The estimate in section Sizes gave a core of about 1,157 µm by 1,851 µm. The outline was
+fixed at RTL freeze from the measured area of the frozen netlist (section Core size): a core of 1,143.36 µm
+by 1,840.86 µm and a die of 1,158.72 µm by 1,855.98 µm. The positions below are those of this outline.
 
 SRAM stack
 ~~~~~~~~~~
 
-The eight SRAMs stand in one stack against the north edge of the core, centred left to right, as four
-facing pairs. In pair *k*, b\ *k* is unmirrored (R0) with its pins down, and a\ *k* below it is mirrored
-(MX) with its pins up, so that their pin edges face each other across channel *k*. Pair 0 is at the north
-edge and pair 3 faces the south region. Pairs stand back to back 7.56 µm (two rows) apart.
+The eight SRAMs stand in one stack against the north edge of the core, as four facing pairs. The stack is
+centred across the core on the site grid and spans x = 187.62 µm to 972.10 µm. In pair *k*, b\ *k* is
+unmirrored (R0) with its pins down, and a\ *k* below it is mirrored (MX) with its pins up, so that their pin
+edges face each other across channel *k*. Pair 3 is at the north edge and pair 0 faces the south region.
+
+Every SRAM is placed on the row phase of the northmost one, so that each of its halo edges lies inside a row
+that is cut back. The nearest rail of the rows kept beside a macro is then 2.46 µm from its halo edge, and
+every rail of these rows keeps its via stacks to the straps. On this grid the channel set at 60 µm comes to
+60.38 µm, and the pairs stand back to back 11.24 µm apart, the first row-grid distance of at least two
+halos. The lower edges below are in die coordinates.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 16 20 44
+   :widths: 14 12 16 38 20
 
    * - from north
      - SRAM
      - orientation
      - pin edge
+     - lower edge (µm)
    * - 1
-     - b0
-     - R0
-     - south, into channel 0
-   * - 2
-     - a0
-     - MX
-     - north, into channel 0
-   * - 3
-     - b1
-     - R0
-     - south, into channel 1
-   * - 4
-     - a1
-     - MX
-     - north, into channel 1
-   * - 5
-     - b2
-     - R0
-     - south, into channel 2
-   * - 6
-     - a2
-     - MX
-     - north, into channel 2
-   * - 7
      - b3
      - R0
      - south, into channel 3
-   * - 8
+     - 1,784.06
+   * - 2
      - a3
      - MX
      - north, into channel 3
+     - 1,659.32
+   * - 3
+     - b2
+     - R0
+     - south, into channel 2
+     - 1,583.72
+   * - 4
+     - a2
+     - MX
+     - north, into channel 2
+     - 1,458.98
+   * - 5
+     - b1
+     - R0
+     - south, into channel 1
+     - 1,383.38
+   * - 6
+     - a1
+     - MX
+     - north, into channel 1
+     - 1,258.64
+   * - 7
+     - b0
+     - R0
+     - south, into channel 0
+     - 1,183.04
+   * - 8
+     - a0
+     - MX
+     - north, into channel 0
+     - 1,058.30
 
 SRAM *k* of each bank holds bits 64\ *k* + 63 to 64\ *k* of a word, so channel *k* carries slice *k* of both
 buses. Every pin of an SRAM is on Metal2 along one long edge, with data bits 0 to 31 on the left half, clock,
@@ -625,14 +653,16 @@ and read register of each bit sit in the channel between its two A_DOUT pins.
 
 The floorplan carries these blockages:
 
-- Metal1 to Metal4 are blocked over every SRAM. Metal5 crosses the stack horizontally only, so no signal
-  crosses the stack vertically.
-- The three gaps between pairs are hard placement blockages, so no cell is stranded between two macros.
-- A placement halo of one row (3.78 µm) runs along each pin edge to keep the pin access clear, and 2 µm along
-  the other edges.
-- The strips carry a 50% partial placement blockage so that the buses keep their tracks.
-- The region of the accumulators and the jet builder is kept below 60% local density (section Saturation
-  ECO).
+- Metal1 to Metal4 are obstructed over every SRAM in the kit's abstract. Metal5 is a horizontal layer, so
+  no signal crosses the stack vertically.
+- A placement halo of 5 µm runs along every edge of each SRAM, and the rows are cut back to it.
+- The three gaps between pairs are hard placement blockages, widened by the halo at either end, so no cell
+  is stranded between two macros.
+
+The strips carry no partial placement blockage, and no local density limit is set on the region of the
+accumulators and the jet builder. The placer works to one target density of 62% over the whole core. The
+room for the saturation ECO therefore rests on the measured utilization of the block, 0.519 at the
+floorplan and 0.527 after placement (run record *R04 first full pass to GDS and sign-off*).
 
 Regions
 ~~~~~~~
@@ -680,34 +710,49 @@ Pins and routing layers
    * - south, west end
      - clk
      - 1
-     - Metal4
+     - Metal2
    * - south
      - rst_n, test_mode, scan_en, scan_in[7:0], scan_out[7:0]
      - 19
-     - Metal4
+     - Metal2
 
-The in\_ pins are spread along the 1,074 µm of west edge below the stack, about 4.1 µm apart. Every port is
-driven by sg13g2_buf_4 and loaded with 10 fF in the constraints. Signals are routed on Metal1 to Metal5.
-TopMetal1 carries only the power grid, and TopMetal2 is left to the chip.
+The in\_ pins and in_ready are spread evenly along the west edge from 20 µm above the die's lower edge to
+20 µm below the halo of the stack, a span of 1,013.3 µm, about 3.9 µm apart, with the controls first and
+in_data in bit order. The out\_ pins are spread in the same way along the east edge, about 15.6 µm apart.
+On the south edge clk, rst_n, test_mode and scan_en stand 20 µm apart from 20 µm east of the die's corner.
+The rest of the south edge is cut into eight equal parts, and scan_in[*k*] and scan_out[*k*] stand 20 µm
+apart at the middle of part *k*, counted from the west. Every port is driven by sg13g2_buf_4 and loaded
+with 10 fF in the constraints. Signals are routed on Metal2 to Metal5, and the clock trunk and the upper
+levels of the trees on Metal4 and Metal5. TopMetal1 carries only the power grid, and TopMetal2 is left to
+the chip.
 
 Power grid
 ----------
 
-The grid has three layers:
+The grid carries VDD and VSS. The SRAMs' VDD! and VDDARRAY! pins are joined to VDD and their VSS! pins to
+VSS. It has these layers:
 
-- Metal1 rails along the cell rows.
-- Horizontal Metal5 straps over the stack, which cross the Metal4 supply pins of every SRAM and connect to
-  them at each crossing. VDD! and VDDARRAY! occupy different spans of the macro height (0 to 38.8 µm and
-  45.5 to 64.4 µm from the pin edge), so each SRAM gets a VDD strap over each span, and VSS straps beside
-  them. Outside the stack Metal5 is left to the signals.
-- Vertical TopMetal1 straps, VDD and VSS, across the whole core. They are the block's supply pins. The rails
-  reach them through via stacks at every crossing, and the Metal5 straps at every crossing over the stack.
+- Metal1 rails, 0.44 µm wide, along the cell rows.
+- Vertical TopMetal1 straps, 4 µm wide, across the whole core, a VDD and a VSS strap in every 50 µm at an
+  offset of 10 µm. They are the block's supply pins. The rails reach them through via stacks at every
+  crossing.
+- Horizontal Metal5 straps, 2 µm wide, across the whole core, a VDD and a VSS strap in every 16 rows
+  (60.48 µm) at an offset of 4.5 rows. Each lies midway between two rails to leave room for the rails' via
+  stacks. They connect to TopMetal1 at every crossing and reach the rails only through it.
+- Horizontal Metal5 straps over each SRAM, 2 µm wide, a VDD and a VSS strap in every 16 µm from 4 µm into
+  the macro. They connect to the SRAM's Metal4 supply pins at each crossing and to TopMetal1 above. VDD!
+  and VDDARRAY! occupy different spans of the macro height (0 to 38.8 µm and 45.5 to 64.4 µm from the pin
+  edge), and each span is longer than the 16 µm pitch, so each gets at least one VDD strap.
+
+A check after the grid is built confirms that every supply shape and pin, those of the SRAMs included,
+reaches the block's pins.
 
 The chip is taken to feed the block from horizontal TopMetal2 straps every 100 µm per net, so the static IR
 analysis feeds the grid at the crossings of those straps with TopMetal1, with the activity of the sustained
 workload. Static drop must stay at or below 3% per rail, on VDD and on VSS. This is the block's own share,
-and the chip's drop above the TopMetal2 straps adds to it. The strap pitches are set in the power-grid script
-so that the limit holds.
+and the chip's drop above the TopMetal2 straps adds to it. The routed block has 437 feed points on VDD and
+414 on VSS, draws 81.2 mW with the workload (34.6 mW of it in the SRAMs) and shows a static drop of 0.05%
+(0.6 mV), per run record *R04 first full pass to GDS and sign-off*.
 
 Timing budgets
 --------------
@@ -745,8 +790,10 @@ SRAM write
 At the slow corner the SRAM inputs have setup times below zero but need up to 1.05 ns of hold on A_DIN and
 0.85 ns on A_ADDR (0.41 ns and 0.34 ns at the fast corner). Paths into the SRAMs therefore need about 1.1 ns
 of minimum delay at the slow corner, plus any skew between the launching register and the SRAM clock pin.
-The write data cover part of this with their wire up the west strip. The rest, and the whole of it for the
-address and enables from the bank control, is made up by delay cells in the strip.
+The write data cover part of this with their wire up the west strip. Hold repair makes up the rest, and
+the whole of it for the address and enables from the bank control. Estimated wires read the nets into the
+SRAMs up to 0.1 ns faster than extraction does, so repair works to a hold uncertainty of 0.5 ns at the SRAM
+clock pins, 0.45 ns above that of the constraints, and keeps a hold margin of 0.1 ns everywhere.
 
 Ports
 ~~~~~
@@ -797,11 +844,12 @@ derate. It is the first path to be checked after synthesis.
 Clock
 ~~~~~
 
-The farthest tap, at the top of the east strip, lies about 1.05 mm east and 1.76 mm north of the pin, so the
-trunk is about 2.8 mm long there. The trunk is given 1.5 ns to every tap, about 0.54 ns a millimetre to the
-farthest, and its taps are matched within 0.2 ns. The tree below each tap, its clock gate included, is given
-1.2 ns and 0.4 ns of skew. Together they meet the limits of 2.7 ns insertion delay and 0.6 ns skew. A 5%
-derate on 2.7 ns of clock path is 0.14 ns, which the path budgets above leave room for.
+The farthest tap, at the east end of channel 3, lies about 2.9 mm of trunk from the pin. The delay is not
+split between the trunk and the trees in advance. The trees are built to a skew target of 0.1 ns and the
+taps are padded to the latest one, and the limits of 2.7 ns insertion delay and 0.6 ns skew are met over the
+whole network. The routed block has an insertion delay of 2.119 ns and a skew of 0.121 ns at the slow
+corner, and 0.920 ns and 0.051 ns at the fast corner (run record *R04 first full pass to GDS and
+sign-off*). A 5% derate on 2.7 ns of clock path is 0.14 ns, which the path budgets above leave room for.
 
 Sizes
 -----
@@ -843,24 +891,32 @@ width, the width is sqrt(2,142,000 / 1.6) = 1,157 µm and the height 1,851 µm.
 The first placement took the netlist at SEEDS = 8 (run record *R02 first placement at SEEDS = 8*). Its
 floorplan counted 743,735 µm² of standard cells, every flip-flop at the size of the scan flip-flop, and with
 the 403,913 µm² of SRAM at 52% it gave a core of 1,171.68 µm by 1,886.22 µm and a die of 1,187.04 µm by
-1,901.34 µm. The delivered netlist at SEEDS = 6 has 3,350 fewer cells and 377 fewer registers. The outline is
-fixed at RTL freeze from the measured area of the delivered design and joins the targets then.
+1,901.34 µm. The RTL was frozen at commit 5d012db, at SEEDS = 6. Its netlist has 37,437 cells and 5,022 registers. The
+floorplan counts 688,481 µm² of standard cells, of which 100,231 µm² is the scan flip-flops' growth over
+the flip-flops that synthesis maps, and 403,913 µm² of SRAM. At 52% that is a core of 2,100,760 µm², laid
+out on the row and site grid as 1,143.36 µm by 1,840.86 µm. With the pin margins the die is 1,158.72 µm by
+1,855.98 µm, an aspect of 1.602. This outline is the block's target from the freeze on. A later change of
+the RTL needs a reason from a report, a review or a failing test.
 
 Stack, strips and channels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The stack is 4 x (2 x 64.36 + 60) + 3 x 7.56 = 777.6 µm tall, which leaves 1,074 µm of the estimated core
-for the south region. Each strip is (1,157 − 784.5) / 2 = 186 µm wide, 387 Metal4 tracks at 0.48 µm, for one
-256-bit bus and its control. Standard cells fill the remaining 1.72 mm² at about 41% on average.
+The stack is 4 x (2 x 64.36 + 60.38) + 3 x 11.24 = 790.12 µm tall and reaches from 1,058.30 µm up to the
+core's upper edge at 1,848.42 µm. That leaves 1,050.74 µm of the core to the south region, 1,045.74 µm below
+the halo. The west strip is 187.62 − 7.68 = 179.94 µm wide and the east strip 1,151.04 − 972.10 =
+178.94 µm, 374 and 372 Metal4 tracks at 0.48 µm, each for one 256-bit bus and its control. Cells can use
+174.94 µm and 173.94 µm of them, outside the halo. The core of 2,104,766 µm² less the SRAMs and the blocked
+gaps between pairs (3 x 11.24 x 794.48 = 26,790 µm²) leaves 1.67 mm², which the 688,481 µm² of standard
+cells fill at 41% on average.
 
 Channel *k* carries slice *k* of both buses. At any cut across the channel about 64 data wires pass, the
 write bits whose pins lie farther east and the read bits whose registers lie farther west. With about 12
-address and enable wires, the scan chain and the clock there are about 80. A 60 µm channel has 142 Metal3
-tracks at 0.42 µm and as many on Metal5, so the buses take about 56% of Metal3 alone. The rest serves the
-pin access to 342 pins an SRAM, of which 204 are tied off (A_BM and A_DLY high, the 139 BIST pins low), and
-four cell rows (15.1 µm). These hold the 64 read registers and bank muxes at 64 x (68.95 + 18.14) /
-(4 x 3.78 x 784.48) = 47%. The channel height starts at 60 µm and is set by global routing, which must show
-no overflow in any channel.
+address and enable wires, the scan chain and the clock there are about 80. A 60.38 µm channel has 143 Metal3
+tracks at 0.42 µm and about as many on Metal5, so the buses take about 56% of Metal3 alone. The rest serves
+the pin access to 342 pins an SRAM, of which 204 are tied off (A_BM and A_DLY high, the 139 BIST pins low).
+Between the halos the channel keeps 12 whole cell rows (45.36 µm). These hold the 64 read registers and
+bank muxes at 64 x (68.95 + 18.14) / (12 x 3.78 x 784.48) = 16%. Global routing must show no overflow in any
+channel, and the routed block has none in any of the four.
 
 Latency and message queue
 -------------------------
@@ -934,8 +990,8 @@ sinks so that each can take two, and the existing scan chains, one or two to a c
 within one flip-flop of each other. The flag path starts at the read registers like the band sums but ends at
 the capture flip-flops in the accumulators, so it is timed again in the ECO run. The read registers, the band
 sums and the registers of the accumulators and the jet builder keep stable names through synthesis and
-layout, so that the ECO script finds them, and the region of the accumulators and the jet builder is kept
-below 60% local density to leave room for the new cells.
+layout, so that the ECO script finds them. No local density limit keeps room for the new cells, which rely
+on the block's measured utilization (section Floorplan).
 
 The ECO is a script on the routed database of the base revision, with the RTL change as a patch. The result
 is proved equivalent to the patched RTL and signed off again with the same limits.
