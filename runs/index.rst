@@ -1,0 +1,12 @@
+Runs
+====
+
+One row for each run that decided something, with its record. Slack figures are setup at the slow
+corner unless a column says otherwise. An empty cell means that the run did not reach that figure.
+
+.. csv-table::
+   :file: runs.csv
+   :header-rows: 1
+
+Records: `R01 <r01-seeds.rst>`_, `R02 <r02-place-seeds8.rst>`_, `R03 <r03-place-seeds6.rst>`_,
+`R04 <r04-signoff.rst>`_.

@@ -1,0 +1,45 @@
+R04 first full pass to GDS and sign-off
+=======================================
+
+The frozen RTL (SEEDS = 6, commit 5d012db) was taken from synthesis to GDS with ``make final`` at 8
+threads and judged by the sign-off command with every check, at commit 08fa32f. The own checks ran on the
+same layout: ``make clock-report channel-overflow check-floorplan`` and the scan shift and reset
+simulations on the final netlist.
+
+Two earlier attempts on the same layout decided the naming of the netlist. The sign-off's timer did not
+find instance and net names that hold an escaped bracket before their end, first with the synthesis tag
+(``word_data[70]$_DFF_P_``) and then with ``_reg`` in its place. It reported::
+
+    FAIL  parasitics   0 of 3 items passed
+          fail slow_1p08V_125C: 12485 of 47990 loaded nets have no or partial parasitics
+    ERROR power        the parasitics do not fit the layout (net u_input_stage.word_data\[148\]_reg not found)
+
+Synthesis now makes such names plain (``g_seed_2.u_seed_accumulator.jet_sum_4_reg``), and every net is
+annotated.
+
+==================================  ==========================================  ======================
+figure                              value                                       limit
+==================================  ==========================================  ======================
+synthesized cells                   37,437, 5,022 registers
+final instances                     46,956 (clock tree, hold and scan buffers)
+die                                 1158.72 x 1855.98 um, aspect 1.602          1 x 1.6
+utilization                         0.519 at the floorplan, 0.527 placed        52% at the start
+setup slack, func, slow corner      +0.265 ns                                   0
+hold slack, func, fast corner       +0.097 ns                                   0
+setup slack, shift, slow corner     +1.742 ns                                   0
+insertion delay, slow / fast        2.119 / 0.920 ns                            2.7 ns
+skew, slow / fast                   0.121 / 0.051 ns                            0.6 ns
+clock fanout, accumulator leaves    8, 6                                        8, 6
+global-route overflow, channels     0 in each of the four                       0
+router violations                   0                                           0
+power, workload                     81.2 mW (34.6 mW in the SRAMs)
+static drop                         0.05% (0.6 mV)                              3%
+scan chains                         8 of 627 or 628, shift simulation passes    balanced within one
+==================================  ==========================================  ======================
+
+The drop is small because the chip is taken to feed each net at every crossing of its TopMetal2 straps,
+every 100 um, with the block's TopMetal1 straps every 50 um, which gives 437 feed points for VDD and 414 for
+VSS. Global routing left one overflowed gcell in the logic region, outside the channels.
+
+Not checked here: the stricter antenna deck of the closing notes, the kit's extra DRC rules (left out above
+10,000 cells), and hold in mode shift beyond what the sign-off command times.
