@@ -41,5 +41,17 @@ The drop is small because the chip is taken to feed each net at every crossing o
 every 100 um, with the block's TopMetal1 straps every 50 um, which gives 437 feed points for VDD and 414 for
 VSS. Global routing left one overflowed gcell in the logic region, outside the channels.
 
+The last run, with ``--record``, ended::
+
+    PASS  lvs          10 of 10 items passed, 888 s
+    PASS  drc          3 of 3 items passed, 980 s
+            note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+            note: density was not checked
+    PASS  goals        6 of 6 items passed, 0 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    figures: ... synth_cells=37429 die_area_um2=2.1506e+06 core_area_um2=2.1048e+06 cell_area_um2=7.5099e+05
+             wire_length_um=2.6321e+06 power_mw=81.151 setup_slack_ns=0.26455 hold_slack_ns=0.097138
+    SIGNOFF PASS neman_pu: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
 Not checked here: the stricter antenna deck of the closing notes, the kit's extra DRC rules (left out above
 10,000 cells), and hold in mode shift beyond what the sign-off command times.
