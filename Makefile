@@ -29,7 +29,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
   NUM_CORES=$(THREADS) OPENROAD_EXE=$(ROUTER_EXE)
 
 .PHONY: all synth floorplan place cts global-route route final timing early check-floorplan equivalence \
-  clock-report channel-overflow signoff power-sources picture scan-shift reset-x model-test bench ci FORCE
+  clock-report channel-overflow signoff power-sources views picture scan-shift reset-x model-test bench ci FORCE
 all: place timing early check-floorplan equivalence
 
 # A stage runs again when the contents of its inputs, its settings or the tools change, not their
@@ -223,6 +223,18 @@ signoff:
 power-sources: $(FINAL).def flow/power_sources.py
 	python3 flow/power_sources.py $(FINAL).def signoff/power_sources.toml
 	git diff --stat -- signoff/power_sources.toml
+
+# hand-off timing views at each corner, each in a session of its own, and the abstract
+VIEWS := $(BLOCK)/views/$(TOP)
+views: $(FINAL).gds flow/views.tcl constraints/func.sdc
+	mkdir -p $(BLOCK)/views
+	for corner in slow typ fast; do \
+	  STAGE=$(abspath $(FINAL)) CORNER=$$corner OUT=$(abspath $(VIEWS)) SDC=$(CURDIR)/constraints/func.sdc \
+	    RCX_RULES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(ROUTER) flow/views.tcl > $(BLOCK)/views/$$corner.log 2>&1 || { tail -n 20 $(BLOCK)/views/$$corner.log; exit 1; }; \
+	done
+	cp $(FINAL).gds $(FINAL).v $(FINAL).spef constraints/func.sdc constraints/shift.sdc $(BLOCK)/views/
+	ls $(BLOCK)/views
 
 # a picture of the routed block
 picture: $(FINAL).def flow/picture.py
