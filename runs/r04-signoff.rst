@@ -55,3 +55,10 @@ The last run, with ``--record``, ended::
 
 Not checked here: the stricter antenna deck of the closing notes, the kit's extra DRC rules (left out above
 10,000 cells), and hold in mode shift beyond what the sign-off command times.
+
+Four mutants survive, within the bars (28 of 30 and 18 of 20 caught). A reload of accumulator 4's seed
+column at every edge of its clock window writes the staged value that is already there, since the staging
+register changes only at the next event's edge 24. Two terms of the window unit's clock enable only open
+the gate at more edges, whose results no valid bit passes on. The input register of in_cfg without its
+reset is masked until it has been loaded again, because a packet also needs the reset ready flag. No
+bench run could show them at the ports, and the proof of each did not finish within its minute.
