@@ -12,6 +12,10 @@ TOOL_VERSIONS := $(shell $(SYNTHESIS) --version 2>/dev/null; $(ROUTER_EXE) -vers
 # a Tcl script in the router, with THREADS threads
 ROUTER = $(ROUTER_EXE) -threads $(THREADS) -no_splash -exit
 
+# the router's own bound on the skew of each tree that its tree builder makes, which otherwise spends
+# skew on timing; the clock tree script passes these words on
+export CLOCK_TREE_TOOL_ARGS := -max_skew 0.1
+
 # synthesis of $(2) from $(3) under the constraints $(4), into the folder $(1); the sources are
 # copied first, so that the netlist and its reference for equivalence come from one text
 define synthesize
