@@ -78,7 +78,6 @@ export SETUP_SLACK_MARGIN = 0.3
 export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export CTS_CLUSTER_SIZE = 8
 export ACCUMULATOR_CLUSTER_SIZE = 6
-export CTS_MAX_SKEW = 0.1
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 # Estimated wires read the long nets into the SRAMs up to 0.1 ns faster than extraction does. The

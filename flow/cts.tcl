@@ -214,7 +214,7 @@ foreach net $gated_nets {
 # The kit's fanout limit of 8 binds every level of the trees, and the tree builder heeds it at the
 # upper levels only when the design carries it.
 set_max_fanout 8 [current_design]
-set skew_args [list -max_skew $::env(CTS_MAX_SKEW)]
+set skew_args $::env(CLOCK_TREE_TOOL_ARGS)
 clock_tree_synthesis -clk_nets $accumulator_nets -sink_clustering_size $::env(ACCUMULATOR_CLUSTER_SIZE) {*}$skew_args
 clock_tree_synthesis -clk_nets $other_nets -sink_clustering_size $::env(CTS_CLUSTER_SIZE) {*}$skew_args
 
