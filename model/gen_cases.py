@@ -5,7 +5,7 @@ import os
 import random
 import sys
 
-from neman_pu_model import (BINS, COLUMNS, DEFAULT_CONFIG, ROWS, SEEDS, Cycle, NemanPU, element, event_words,
+from neman_pu_model import (BINS, COLUMNS, DEFAULT_CONFIG, REGISTERS, ROWS, SEEDS, Cycle, NemanPU, element, event_words,
                             format_expect_line, format_stim_line, histogram_bin, is_maximum, process_event,
                             region_histograms, remove_seed_windows, sum_at, unpack_event, window_sums)
 
@@ -466,6 +466,78 @@ def corners(rng_seed, seeds=SEEDS):
     return run
 
 
+# packets in the idle edges 18 to 20 between back-to-back events; each changes a field for the next event only
+DR14_TAILS = [
+    [(1, 1), None, None],
+    [None, (1, 4), None],
+    [None, None, (1, 3)],
+    [(2, 60), (3, 20), (4, 10)],
+    [None, (0, 90), None],
+    [(0, 20), (1, 2), (2, 44)],
+    [(0, 200), (1, 5), (0, 20)],
+    [(3, 36), (4, 27), (1, 2)],
+    [None, None, (0, 30)],
+]
+
+
+def tail_states(config, tail):
+    staging = dict(config)
+    states = []
+    for packet in tail:
+        if packet:
+            name, width, _ = REGISTERS[packet[0]]
+            staging[name] = packet[1] & ((1 << width) - 1)
+            states.append(dict(staging))
+    return states
+
+
+def shows_late_copy(words, config, tail, seeds):
+    # every field that a tail packet changes must move the event's rho words or jets
+    own = process_event(words, config, seeds)
+    for state in tail_states(config, tail):
+        for name, value in state.items():
+            if value != config[name] and process_event(words, dict(config, **{name: value}), seeds) == own:
+                return False
+    return True
+
+
+def late_copy_event(rng):
+    grid = random_background(rng, rng.randint(2, 3), rng.randint(1, 3))
+    for row in (0, 1, rng.randint(2, 5), 6, 7):
+        deposit(rng, grid, row, rng.randrange(COLUMNS), rng.randint(70, 130))
+    return grid
+
+
+def staged_config(run):
+    config = dict(DEFAULT_CONFIG)
+    for cycle in run.cycles:
+        if not cycle.rst_n:
+            config = dict(DEFAULT_CONFIG)
+        elif cycle.in_cfg and not cycle.in_valid and cycle.in_data & 0xF < len(REGISTERS):
+            name, width, _ = REGISTERS[cycle.in_data & 0xF]
+            config[name] = (cycle.in_data >> 16) & ((1 << width) - 1)
+    return config
+
+
+def late_copy_events(run, seeds):
+    rng = run.rng
+    config = staged_config(run)
+    for tail in DR14_TAILS + [[None, None, None]] * 2:
+        for _ in range(2000):
+            grid = late_copy_event(rng)
+            if shows_late_copy(event_words(grid), config, tail, seeds):
+                break
+        else:
+            raise RuntimeError("no event shows every change of %s" % tail)
+        run.event(grid)
+        for packet in tail:
+            if packet:
+                run.packet(*packet)
+            else:
+                run.idle()
+        config = staged_config(run)
+
+
 def dr1(rng_seed, seeds=SEEDS):
     run = Run("dr1", rng_seed)
     rng = run.rng
@@ -477,6 +549,7 @@ def dr1(rng_seed, seeds=SEEDS):
         grid = single_deposits(positions, first=rng.randint(35, 50), step=rng.randint(6, 12))
         run.event(grid)
         run.slot_tail(changes.get(index, []))
+    late_copy_events(run, seeds)
     run.idle(70)
     return run
 
@@ -909,6 +982,7 @@ def density(rng_seed, seeds=SEEDS):
         run.slot_tail([(1, following)])
     run.idle(70)
     return run
+
 
 
 RUNS = [

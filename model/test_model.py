@@ -146,6 +146,25 @@ def test_beat_timing():
     assert outputs[start + 50].out_data == model.jet_word(0, 1, 9, 35)
 
 
+def test_packet_between_back_to_back_events():
+    run = gen_cases.Run("back_to_back", 1)
+    run.reset()
+    grid = gen_cases.flat_grid(3, 2)
+    gen_cases.add_energy(grid, 3, 10, 90, 40)
+    first = run.event(grid)
+    run.idle()
+    run.packet(1, 4)
+    run.idle()
+    second = run.event(grid)
+    run.idle(70)
+    pu = NemanPU()
+    pu.run(run.cycles)
+    assert second - first == 21
+    assert [event["config"]["bin_shift"] for event in pu.events] == [2, 4]
+    assert pu.events[0]["rho2"] == process_event(event_words(grid), DEFAULT_CONFIG)["rho2"]
+    assert pu.events[0]["rho2"] != pu.events[1]["rho2"]
+
+
 def test_queue_limit_is_checked(monkeypatch):
     monkeypatch.setattr(model, "QUEUE_DEPTH", 4)
     with pytest.raises(AssertionError):
@@ -365,6 +384,13 @@ def test_design_review_cases(runs, seeds):
 
     _, pu = runs["dr7"]
     assert [len(event["jets"]) for event in pu.events] == [1] * len(pu.events)
+
+    run, pu = runs["dr1"]
+    starts = [event["start"] for event in pu.events]
+    assert {b - a for a, b in zip(starts, starts[1:])} == {21}
+    packets = [n for n, cycle in enumerate(run.cycles) if cycle.in_cfg and not cycle.in_valid]
+    assert {(n - start) for n in packets for start in starts if 18 <= n - start <= 20} == {18, 19, 20}
+    assert len({tuple(sorted(event["config"].items())) for event in pu.events}) >= 10
 
     run, pu = runs["dr9"]
     back = max(n for n, cycle in enumerate(run.cycles) if cycle.test_mode) + 1
