@@ -5,8 +5,8 @@ The plan of Neman-PU (*Neman-PU plan*) was reviewed before design work. Every fa
 concrete case worked through the plan, and the plan was fixed as the table says. The last column names the
 bench run (by its ``test=`` argument) or the layout run that covers the fault. Where that run does not exist
 yet, the table says that it is still to come. Work that changes the architecture is reviewed in the same way,
-and its faults are added as new rows. DR12 comes from a later review of the specification, and DR13 from
-the review of a change to the broadcast stage.
+and its faults are added as new rows. DR12 comes from a later review of the specification, DR13 from
+the review of a change to the broadcast stage, and DR14 and DR15 from a second review of the plan.
 
 .. list-table::
    :header-rows: 1
@@ -135,3 +135,29 @@ the review of a change to the broadcast stage.
      - Kept. It saves about 1,200 cells at SEEDS = 8. The ECO's place and cell count follow it (*Neman-PU
        plan*, section Saturation ECO).
      - Every bench run, through the jet ETs, and ``test=corners`` for the edge rows and wrap columns.
+   * - DR14
+     - Events start at edges 0 and 21, and a packet registered at edge 19 sets bin_shift from 3 to 4. With
+       the configuration copied at the start and again at edge 24, the second copy of the first event is
+       taken after the next start has overwritten the first. A median bin of 10 then gives rho2 of 336 in
+       place of 168, and the areas and jet_threshold of the next event are used as well.
+     - high
+     - Already avoided by the copies of DR1. Copy 1 is taken at edge 18, before any packet of the slot can
+       reach the staging register, copy 2 and copy 3 are taken from copy 1 at edges 21 and 28, and copy 1
+       is next loaded at edge 39. The design was not changed.
+     - The second half of ``test=dr1``, with packets at each of edges 18, 19 and 20 between back-to-back
+       events, changing every field, in events chosen so that each change moves their rho words or jets.
+       A copy 1 taken at edge 20 fails the run with 19 mismatches, 11 of them in that half. The model's
+       unit test test_packet_between_back_to_back_events.
+   * - DR15
+     - Events start at edges 0 and 21, and a seed element of the first has EM ET 255. With a single flag in
+       each accumulator, the flag passes the threshold by edge 47, but the accumulators load the next
+       event's seeds at edge 48 and clear it, so the first event's jet beats at edges 49 to 51 find the
+       next event's flag and are sent subtracted. An isolated event hides the fault, because the
+       accumulators' clock stops after edge 47.
+     - medium
+     - Already in the ECO's plan. A second flip-flop in each accumulator copies the flag at edge 46 and
+       holds it through the last beat, and the beats select it with their jets. Its 12 cells are in the
+       estimate, and it sits on the accumulators' leaves, which are built with room for both flip-flops
+       (*Neman-PU plan*, section Saturation ECO).
+     - The patched bench of the ECO, with back-to-back events where only the first or only the second has
+       a saturated seed element (*Neman-PU verification plan*, section Saturation ECO runs). Still to come.
