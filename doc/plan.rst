@@ -994,4 +994,6 @@ layout, so that the ECO script finds them. No local density limit keeps room for
 on the block's measured utilization (section Floorplan).
 
 The ECO is a script on the routed database of the base revision, with the RTL change as a patch. The result
-is proved equivalent to the patched RTL and signed off again with the same limits.
+is proved equivalent to the patched RTL and signed off again with the same limits. The patched bench adds
+the cases of *Neman-PU verification plan*, section Saturation ECO runs, among them back-to-back events
+whose beats need the held flag (*Neman-PU design review*, DR15).

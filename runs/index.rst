@@ -9,4 +9,5 @@ corner unless a column says otherwise. An empty cell means that the run did not 
    :header-rows: 1
 
 Records: `R01 <r01-seeds.rst>`_, `R02 <r02-place-seeds8.rst>`_, `R03 <r03-place-seeds6.rst>`_,
-`R04 <r04-signoff.rst>`_.
+`R04 <r04-signoff.rst>`_,
+`R05 <r05-signoff.rst>`_.
