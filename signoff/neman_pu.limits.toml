@@ -56,3 +56,9 @@ max = 21.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 56.0
+
+# outline fixed at RTL freeze, 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 2150000.0
+max = 2151200.0
