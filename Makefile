@@ -29,7 +29,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
   NUM_CORES=$(THREADS) OPENROAD_EXE=$(ROUTER_EXE)
 
 .PHONY: all synth floorplan place cts global-route route final timing early check-floorplan equivalence \
-  clock-report channel-overflow signoff power-sources views picture scan-shift reset-x model-test bench ci FORCE
+  clock-report channel-overflow estimate-error signoff power-sources views picture scan-shift reset-x model-test bench ci FORCE
 all: place timing early check-floorplan equivalence
 
 # A stage runs again when the contents of its inputs, its settings or the tools change, not their
@@ -180,6 +180,22 @@ channel-overflow: $(GLOBAL_ROUTE_ODB)
 	STAGE=$(abspath $(ORFS_RESULTS))/5_1_grt REPORT=$(abspath $(CONGESTION)) $(ROUTER) flow/channel_overflow.tcl \
 	  > $(BLOCK)/global_route/channel_overflow.log 2>&1; status=$$?; \
 	  sed -n '/^region/,$$p;/^FAIL/p' $(BLOCK)/global_route/channel_overflow.log; exit $$status
+
+# slack from the repairs' placement estimates against the sign-off's extraction, at the SRAM
+# inputs (hold, fast corner), on the read bus (setup, slow corner) and at every register input
+estimate-error: $(FINAL).gds flow/estimate_error.tcl flow/estimate_error.py
+	mkdir -p $(BLOCK)/estimate_error
+	for corner in slow fast; do \
+	  spef=$$(ls $(abspath $(BLOCK))/signoff/parasitics/$${corner}_*.spef) || exit 1; \
+	  for source in estimated extracted; do \
+	    [ $$source = estimated ] && parasitics= || parasitics=$$spef; \
+	    STAGE=$(abspath $(FINAL)) CORNER=$$corner SDC=$(CURDIR)/constraints/func.sdc SPEF=$$parasitics \
+	      OUT=$(abspath $(BLOCK))/estimate_error/$$corner.$$source.txt PLATFORM_DIR=$(PLATFORM_DIR) \
+	      $(ROUTER) flow/estimate_error.tcl > $(BLOCK)/estimate_error/$$corner.$$source.log 2>&1 || \
+	      { tail -n 20 $(BLOCK)/estimate_error/$$corner.$$source.log; exit 1; }; \
+	  done; \
+	done
+	python3 flow/estimate_error.py $(BLOCK)/estimate_error
 
 # setup at the slow corner after placement
 TIMING_INPUTS := $(PLACE_ODB) flow/timing.tcl constraints/func.sdc

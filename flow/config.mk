@@ -64,12 +64,13 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAINS = 8
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 export SKIP_REPORT_METRICS = 1
-# hold into the SRAMs needs margin at the fast corner
-export HOLD_SLACK_MARGIN = 0.1
-# Extraction at the slow corner reads long read-bus wires behind small drivers up to 0.4 ns slower
-# than the estimates that repair works from, so repair keeps 0.3 ns of setup in hand until the
-# routed design is repaired on extracted wires.
-export SETUP_SLACK_MARGIN = 0.3
+# Both margins cover the difference between the placement estimates that repair works from and the
+# sign-off's extraction, measured on the routed layout of run R04 (flow/estimate_error.tcl). On
+# the read bus at the slow corner extraction read setup up to 0.22 ns worse, and at the fast corner
+# hold came out up to 0.12 ns worse on every register and SRAM input within 0.3 ns of its limit.
+# Each margin adds 0.03 ns to that. The routed design is repaired again on extracted wires.
+export HOLD_SLACK_MARGIN = 0.15
+export SETUP_SLACK_MARGIN = 0.25
 
 # clock tree
 # cts.tcl places the trunk and its taps and builds the trees below them. Leaves take at most 8
@@ -80,10 +81,6 @@ export CTS_CLUSTER_SIZE = 8
 export ACCUMULATOR_CLUSTER_SIZE = 6
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
-# Estimated wires read the long nets into the SRAMs up to 0.1 ns faster than extraction does. The
-# SRAM inputs have several ns of setup slack, so repair works to a hold uncertainty of 0.5 ns at
-# the SRAM clock pins, 0.45 ns above the constraints' own.
-export SRAM_HOLD_UNCERTAINTY = 0.5
 
 # global route
 # global_route.tcl sets the layers and their capacity for routing, and puts an antenna diode at

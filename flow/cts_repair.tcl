@@ -98,14 +98,6 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 
-# hold margin at the SRAMs, for the flow's repairs alone
-set sram_clocks {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend sram_clocks {*}[get_pins -of_objects [get_cells [$inst getName]] -filter "is_register_clock == 1"]
-  }
-}
-set_clock_uncertainty -hold $::env(SRAM_HOLD_UNCERTAINTY) $sram_clocks
 estimate_parasitics -placement
 
 # setup and hold repair
