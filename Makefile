@@ -29,7 +29,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
   NUM_CORES=$(THREADS) OPENROAD_EXE=$(ROUTER_EXE)
 
 .PHONY: all synth floorplan place cts global-route route final timing early check-floorplan equivalence \
-  clock-report channel-overflow estimate-error signoff power-sources views picture scan-shift reset-x model-test bench ci FORCE
+  clock-report channel-overflow estimate-error eco-source eco signoff power-sources views picture scan-shift reset-x model-test bench ci FORCE
 all: place timing early check-floorplan equivalence
 
 # A stage runs again when the contents of its inputs, its settings or the tools change, not their
@@ -166,6 +166,74 @@ $(FINAL).gds: $(STAMPS)/final.sum
 $(FINAL_ODB) $(FINAL).def $(FINAL).v: $(FINAL).gds ;
 
 final: $(FINAL).gds
+
+# saturation ECO on the routed base database
+# The patches of eco/ go onto a copy of the sources, whose RTL is synthesized again. The patch of
+# the layout is found against the final base netlist, applied by flow/eco.tcl, and the result goes
+# through the flow's final report and GDS as the variant eco.
+ECO_BLOCK := $(BLOCK)/eco
+ECO_SOURCE := $(ECO_BLOCK)/source
+ECO_RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
+ECO_PATCHES := eco/rtl.patch eco/model.patch eco/bench.patch
+ECO_NETLIST := $(ECO_BLOCK)/synth/$(TOP).v
+ECO_PATCH := $(ECO_BLOCK)/patch/patch.tcl
+ECO_RESULTS := $(BLOCK)/orfs/results/ihp-sg13g2/$(TOP)/eco
+ECO_FINAL := $(ECO_BLOCK)/final/$(TOP)
+ORFS_ECO = $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco,$(ORFS))
+
+ECO_SOURCE_INPUTS := $(ECO_PATCHES) $(RTL_FILES) model/neman_pu_model.py model/gen_cases.py model/test_model.py \
+  tb/neman_pu_tb.sv design.json
+$(STAMPS)/eco_source.sum: $(ECO_SOURCE_INPUTS) FORCE
+	$(call digest,$(ECO_SOURCE_INPUTS),$(ECO_SOURCE))
+
+# the patched sources, and a design description that names them
+$(ECO_BLOCK)/design.json: $(STAMPS)/eco_source.sum
+	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
+	cp --parents $(RTL_FILES) model/neman_pu_model.py model/gen_cases.py model/test_model.py tb/neman_pu_tb.sv \
+	  design.json $(ECO_SOURCE)
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_SOURCE) -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; done
+	sed -e 's#"rtl/#"$(ECO_SOURCE)/rtl/#g; s#"tb/#"$(ECO_SOURCE)/tb/#g; s#"model/#"$(ECO_SOURCE)/model/#g' \
+	  $(ECO_SOURCE)/design.json > $@
+
+eco-source: $(ECO_BLOCK)/design.json
+
+$(STAMPS)/eco_synth.sum: $(ECO_BLOCK)/design.json constraints/func.sdc tools/synth.tcl tools/tools.mk flow/plain_names.py FORCE
+	$(call digest,$(ECO_RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk flow/plain_names.py,$(TOOL_VERSIONS))
+
+$(ECO_NETLIST): $(STAMPS)/eco_synth.sum
+	$(call synthesize,$(ECO_BLOCK)/synth,$(TOP),$(ECO_RTL_FILES),constraints/func.sdc)
+
+# new and changed logic against the final base netlist, with the flags' own gates
+ECO_PATCH_INPUTS := $(ECO_NETLIST) $(FINAL).v $(FINAL).def flow/eco_map.py flow/eco_netlist.py
+$(STAMPS)/eco_patch.sum: $(ECO_PATCH_INPUTS) FORCE
+	$(call digest,$(ECO_PATCH_INPUTS),)
+
+$(ECO_PATCH): $(STAMPS)/eco_patch.sum
+	mkdir -p $(@D)
+	python3 flow/eco_map.py $(ECO_NETLIST) $(@D)/gates.v
+	python3 flow/eco_netlist.py $(FINAL).v $(ECO_NETLIST) $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	  $(FINAL).def $@ --inserted 'scan_out*' --mapped $(@D)/gates.v > $(@D)/patch.log 2>&1 || { tail -n 20 $(@D)/patch.log; exit 1; }
+	grep "^eco netlist" $(@D)/patch.log
+
+# the patch on the routed database, its final report and GDS
+# Setup is repaired to zero slack on the flow's own extraction, which reads the block slower than
+# the sign-off does, and hold is left as the base layout has it.
+ECO_LAYOUT_INPUTS := $(ECO_PATCH) $(FINAL).gds $(ORFS_RESULTS)/6_1_fill.sdc flow/eco.tcl
+$(STAMPS)/eco_layout.sum: $(ECO_LAYOUT_INPUTS) FORCE
+	$(call digest,$(ECO_LAYOUT_INPUTS),$(TOOL_VERSIONS) $(THREADS) $(shell sha256sum flow/config.mk))
+
+$(ECO_FINAL).gds: $(STAMPS)/eco_layout.sum
+	rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS)
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_START=$(abspath $(FINAL)) \
+	  ECO_PATCH=$(abspath $(ECO_PATCH)) ECO_SETUP_MARGIN=0.0 > $(ECO_BLOCK)/eco.log 2>&1
+	test -f $(ECO_RESULTS)/6_1_fill.odb || { tail -n 20 $(ECO_BLOCK)/eco.log; exit 1; }
+	grep "^eco:\|^worst slack" $(ECO_BLOCK)/eco.log | grep -v "^eco: removed _"
+	cp $(ORFS_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(ORFS_ECO) do-6_report do-gds
+	mkdir -p $(ECO_BLOCK)/final
+	for kind in odb def v spef gds; do cp $(ECO_RESULTS)/6_final.$$kind $(ECO_FINAL).$$kind; done
+
+eco: $(ECO_FINAL).gds
 
 # insertion delay, skew and fanout of the clock tree at each corner, each in a session of its own
 clock-report: $(FINAL).gds
