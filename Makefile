@@ -29,7 +29,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
   NUM_CORES=$(THREADS) OPENROAD_EXE=$(ROUTER_EXE)
 
 .PHONY: all synth floorplan place cts global-route route final timing early check-floorplan equivalence \
-  clock-report channel-overflow estimate-error eco-source eco signoff power-sources views picture scan-shift reset-x model-test bench ci FORCE
+  clock-report channel-overflow estimate-error eco-source eco signoff power-sources views view-check antenna-strict antenna-strict-eco picture scan-shift reset-x model-test bench ci FORCE
 all: place timing early check-floorplan equivalence
 
 # A stage runs again when the contents of its inputs, its settings or the tools change, not their
@@ -308,17 +308,56 @@ power-sources: $(FINAL).def flow/power_sources.py
 	python3 flow/power_sources.py $(FINAL).def signoff/power_sources.toml
 	git diff --stat -- signoff/power_sources.toml
 
-# hand-off timing views at each corner, each in a session of its own, and the abstract
-VIEWS := $(BLOCK)/views/$(TOP)
-views: $(FINAL).gds flow/views.tcl constraints/func.sdc
-	mkdir -p $(BLOCK)/views
-	for corner in slow typ fast; do \
-	  STAGE=$(abspath $(FINAL)) CORNER=$$corner OUT=$(abspath $(VIEWS)) SDC=$(CURDIR)/constraints/func.sdc \
-	    RCX_RULES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules PLATFORM_DIR=$(PLATFORM_DIR) \
-	    $(ROUTER) flow/views.tcl > $(BLOCK)/views/$$corner.log 2>&1 || { tail -n 20 $(BLOCK)/views/$$corner.log; exit 1; }; \
+# hand-off views of the final database $(1), given without its extension, in the folder $(2): each
+# mode's constraints with plain port delays, then the timing views of each corner, each in a
+# session of its own, and the abstract
+RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+define write_views
+	rm -rf $(2) && mkdir -p $(2)
+	for mode in func shift; do \
+	  STAGE=$(abspath $(1)) SDC=$(CURDIR)/constraints/$$mode.sdc OUT=$(abspath $(2))/$(TOP).$$mode.sdc \
+	    RCX_RULES=$(RCX_RULES) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(ROUTER) flow/handoff_sdc.tcl > $(2)/$$mode.log 2>&1 || { tail -n 20 $(2)/$$mode.log; exit 1; }; \
+	  grep -h "^handoff:" $(2)/$$mode.log; \
 	done
-	cp $(FINAL).gds $(FINAL).v $(FINAL).spef constraints/func.sdc constraints/shift.sdc $(BLOCK)/views/
-	ls $(BLOCK)/views
+	for corner in slow typ fast; do \
+	  STAGE=$(abspath $(1)) CORNER=$$corner OUT=$(abspath $(2))/$(TOP) SDC=$(abspath $(2))/$(TOP).func.sdc \
+	    RCX_RULES=$(RCX_RULES) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(ROUTER) flow/views.tcl > $(2)/$$corner.log 2>&1 || { tail -n 20 $(2)/$$corner.log; exit 1; }; \
+	done
+	cp $(1).gds $(1).v $(2)/
+	ls $(2)
+endef
+
+# the views of $(1) in $(2) held to the layout: the abstract's pins, size and obstructions, and each
+# corner's Liberty against the block's own timing on that corner's parasitics
+define check_views
+	ROUTER="$(ROUTER)" python3 flow/view_check.py --views $(2)/$(TOP) --stage $(abspath $(1)) --def $(1).def \
+	  --sdc $(2)/$(TOP).func.sdc --platform $(PLATFORM_DIR)
+endef
+
+VIEW_INPUTS := flow/views.tcl flow/handoff_sdc.tcl constraints/func.sdc constraints/shift.sdc
+views: $(FINAL).gds $(ECO_FINAL).gds $(VIEW_INPUTS)
+	$(call write_views,$(FINAL),$(BLOCK)/views)
+	$(call write_views,$(ECO_FINAL),$(ECO_BLOCK)/views)
+
+view-check: flow/view_check.py
+	$(call check_views,$(FINAL),$(BLOCK)/views)
+	$(call check_views,$(ECO_FINAL),$(ECO_BLOCK)/views)
+
+# kit antenna rules on the GDS of $(1) without the credit of diffusion that joins only through a
+# higher metal, the deck derived at run time into the folder $(2)
+define check_antennas
+	mkdir -p $(2)
+	python3 flow/antenna_strict.py --gds $(1).gds --top $(TOP) --def $(1).def --output $(2) --threads 2 \
+	  > $(2)/markers.txt; status=$$?; tail -n 20 $(2)/markers.txt; exit $$status
+endef
+
+antenna-strict: $(FINAL).gds flow/antenna_strict.py
+	$(call check_antennas,$(FINAL),$(BLOCK)/final/antenna_strict)
+
+antenna-strict-eco: $(ECO_FINAL).gds flow/antenna_strict.py
+	$(call check_antennas,$(ECO_FINAL),$(ECO_BLOCK)/final/antenna_strict)
 
 # a picture of the routed block
 picture: $(FINAL).def flow/picture.py
