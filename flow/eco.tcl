@@ -16,9 +16,12 @@ set_dont_use $::env(DONT_USE_CELLS)
 set db [ord::get_db]
 set block [ord::get_db_block]
 set start_masters [dict create]
+set start_places [dict create]
 foreach inst [$block getInsts] {
   dict set start_masters [$inst getName] [[$inst getMaster] getName]
+  dict set start_places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
 }
+set original_masters $start_masters
 remove_fillers
 
 # routing layers and capacity as in the base layout's global route
@@ -155,7 +158,7 @@ proc reroute {} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  global_route -end_incremental
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_0_eco_congestion.rpt
   detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
   set ::touched [dict create]
 }
@@ -214,5 +217,25 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
+# cells of the base that the patch moved, resized or removed, fillers aside
+set moved 0
+set resized 0
+foreach {name place} $start_places {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [string match *fill* [dict get $original_masters $name]]} continue
+  if {[list {*}[$inst getLocation] [$inst getOrient]] ne $place} {
+    incr moved
+    puts "eco: moved $name from $place"
+  }
+  if {[dict get $original_masters $name] ne [[$inst getMaster] getName]} {
+    incr resized
+  }
+}
+set added 0
+foreach inst [$block getInsts] {
+  if {![dict exists $start_places [$inst getName]] && ![string match *fill* [[$inst getMaster] getName]]} {
+    incr added
+  }
+}
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
-puts "eco: removed $removed cells"
+puts "eco: added $added cells, moved $moved, resized $resized, removed $removed"

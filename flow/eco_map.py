@@ -5,7 +5,8 @@ Synthesis maps the flags and the pick of each seed's flag with two-input cells, 
 all. These gates give the same logic with four-input ANDs and 4-to-1 multiplexers, and drive each
 flag from the element-ET adders to the accumulators through a buffer. The patch takes
 any of them whose logic a net of the resynthesized netlist carries, and a net of the base wherever
-the base already has the same logic.
+the base already has the same logic, except for the buffers named keep_, which stand in front of
+base nets on purpose.
 """
 import re
 import sys
@@ -28,6 +29,10 @@ def main():
         count += 1
         text = ', '.join(f'.{pin}({net})' for pin, net in pins.items())
         lines.append(f'  {master} map_{count} ({text});')
+
+    def keep(name, net):
+        gate('sg13g2_buf_1', {'A': net, 'X': f'keep_{name}'})
+        return f'keep_{name}'
 
     # a flag for each lane, low when its EM or hadronic field is 255
     read = [register(f'u_event_store.read_data_{bit}_reg') for bit in range(256)]
@@ -72,6 +77,10 @@ def main():
         col = [register(f'{unit}.seed_col_{bit}_reg') for bit in range(5)]
         captured = register(f'{unit}.seed_saturated_reg')
         held = register(f'{unit}.held_saturated_reg')
+
+        # The seed row is on the accumulator's own critical path, so the four first multiplexers read
+        # its low bits through buffers of their own.
+        row = [keep(f'row_{seed}_{bit}', row[bit]) for bit in range(2)] + row[2:]
 
         # pick of lane 8 x col[0] + row
         groups = []

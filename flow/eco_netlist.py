@@ -22,6 +22,12 @@ ONE_CHANCES = [0.5, 0.5, 0.75, 0.25, 0.9, 0.1, 0.97, 0.03]
 WIDTH = BLOCK_BITS * len(ONE_CHANCES)
 MASK = (1 << WIDTH) - 1
 
+# a fixed cell outweighs a new one in the placement of the new cells
+BASE_WEIGHT = 16.0
+
+# the kit's limit
+MAX_FANOUT = 8
+
 
 def source_value(name):
     generator = random.Random(name)
@@ -468,7 +474,7 @@ def main():
                 made_reference = realize(new_outputs[register])
             else:
                 made_reference = ('new', new_outputs[register])
-        elif value in by_value:
+        elif value in by_value and not net.startswith('keep_'):
             made_reference = ('base', by_value[value])
         else:
             owner, output = mapped.driver[net]
@@ -533,8 +539,16 @@ def main():
         flops.append((name, pin, realize(net)))
     print(f'eco netlist: {len(cells)} gates feed the new registers')
     substitutions = []
-    for net, matches in cuts.items():
+    for net, matches in list(cuts.items()):
+        # a cut that costs more than a gate for each register it would mend is left to those registers
+        if cost(net, set()) > 4:
+            del cuts[net]
+            continue
+        before = len(cells)
         built = realize(net)
+        owner = new.driver[net][0]
+        print(f'eco netlist: cut at {net} ({new.instances[owner][0]}), {len(cells) - before} gates, '
+              f'{sum(len(base.loads[match]) for match in matches)} loads of {len(matches)} base nets moved')
         for match in matches:
             for load, pin in base.loads[match]:
                 substitutions.append((load, pin, built))
@@ -634,7 +648,7 @@ def main():
                 if point:
                     points.append(point)
         item['anchor'] = points
-    # Fixed cells weigh four times a new one. The loads of an output share one weight, so that a
+    # Fixed cells weigh BASE_WEIGHT times a new one. The loads of an output share one weight, so that a
     # gate stays near its inputs and drives its net from there.
     place = {}
     for round_number in range(30):
@@ -649,7 +663,7 @@ def main():
                 else:
                     readers[reference[1]].append(name)
         for name, item in items.items():
-            points = [(point, 4.0) for point in item['anchor']]
+            points = [(point, BASE_WEIGHT) for point in item["anchor"]]
             for pin, reference in item['pins'].items():
                 if reference[0] != 'new':
                     continue
@@ -667,14 +681,23 @@ def main():
         if name not in place:
             raise SystemExit(f'eco netlist: no place found for {name}')
 
-    def choose(reference, point):
+    # of the base nets that carry the same logic, the nearest one that stays within the fanout limit
+    extra_loads = defaultdict(int)
+
+    def choose(reference, point, load=True):
         kind, data = reference
         if kind != 'base':
             return reference
         known = [net for net in data if driver_point(net) or net in base.inputs]
         if not known:
             raise SystemExit(f'eco netlist: no driver found for any of {data[:3]}')
-        best = min(known, key=lambda net: distance(driver_point(net) or (0, 0), point))
+
+        def key(net):
+            full = len(base.loads[net]) + extra_loads[net] >= MAX_FANOUT
+            return (full, distance(driver_point(net) or (0, 0), point))
+        best = min(known, key=key)
+        if load:
+            extra_loads[best] += 1
         return ('base', best)
 
     # clock leaves and scan chains for the new registers
@@ -704,23 +727,76 @@ def main():
         items[name]['pins']['SCE'] = ('base', [pins['SCE']])
         stitched.append((neighbour, 'SCD', ('new', items[name]['pins']['Q'][1])))
 
+    # every connection decided, with the places of the new cells
+    outputs = ('X', 'Y', 'Q')
+    plan = {}
+    for name, item in items.items():
+        pins = {pin: choose(reference, place[name], pin not in outputs) for pin, reference in item['pins'].items()}
+        plan[name] = [item['master'], place[name], pins]
+    connections = [(name, pin, choose(reference, locations[name]))
+                   for name, pin, reference in reconnect + substitutions + stitched]
+
+    # nets over the fanout limit get buffers, each for a group of nearby loads
+    loads = defaultdict(list)
+    for name, (master, point, pins) in plan.items():
+        for pin, reference in pins.items():
+            if pin not in outputs:
+                loads[reference].append((name, pin, point))
+    for name, pin, reference in connections:
+        loads[reference].append((name, pin, locations[name]))
+    buffers = 0
+    for reference, readers in list(loads.items()):
+        kind, net = reference
+        if kind == 'const':
+            continue
+        have = len(base.loads[net]) if kind == 'base' else 0
+        if have + len(readers) <= MAX_FANOUT:
+            continue
+        # A base net at the limit hands some of its own loads, the nearest to the new ones, to the
+        # buffers too.
+        middle = (sum(r[2][0] for r in readers) / len(readers), sum(r[2][1] for r in readers) / len(readers))
+        groups = 1
+        while True:
+            kept = min(have, MAX_FANOUT - groups)
+            if -(-(have - kept + len(readers)) // groups) <= MAX_FANOUT:
+                break
+            groups += 1
+        if kind == 'base' and kept < have:
+            own = sorted((load for load in base.loads[net] if load[0] in locations),
+                         key=lambda load: distance(locations[load[0]], middle))
+            readers = readers + [(name, pin, locations[name]) for name, pin in own[:have - kept]]
+        readers = sorted(readers, key=lambda reader: (reader[2][0], reader[2][1]))
+        size = -(-len(readers) // groups)
+        for start in range(0, len(readers), size):
+            group = readers[start:start + size]
+            buffers += 1
+            buffer = f'fanout_{buffers}'
+            point = on_row((sum(r[2][0] for r in group) / len(group), sum(r[2][1] for r in group) / len(group)), rows)
+            plan[buffer] = ['sg13g2_buf_2', point, {'A': reference, 'X': ('new', buffer)}]
+            for name, pin, where in group:
+                if name in plan and pin in plan[name][2]:
+                    plan[name][2][pin] = ('new', buffer)
+                elif any((n, p) == (name, pin) for n, p, r in connections):
+                    connections = [(n, p, ('new', buffer) if (n, p) == (name, pin) else r) for n, p, r in connections]
+                else:
+                    connections.append((name, pin, ('new', buffer)))
+
+    def reference_text(reference):
+        kind, data = reference
+        if kind == 'const':
+            return 'const ' + ('1' if data.endswith('1') else '0')
+        if kind == 'new':
+            return 'new ' + plain(data)
+        return 'base {' + data + '}'
+
     with open(arguments.out, 'w') as stream:
         stream.write('# generated by flow/eco_netlist.py from the base and the resynthesized netlists\n')
-        def reference_text(reference):
-            kind, data = reference
-            if kind == 'const':
-                return 'const ' + ('1' if data.endswith('1') else '0')
-            if kind == 'new':
-                return 'new ' + plain(data)
-            return 'base {' + data + '}'
-        for name, item in items.items():
-            x, y = place[name]
-            pins = ' '.join(f'{pin} {{{reference_text(choose(reference, place[name]))}}}'
-                            for pin, reference in item['pins'].items())
-            stream.write(f'eco_cell {{{name}}} {item["master"]} {int(x)} {int(y)} {{{pins}}}\n')
-        for name, pin, reference in reconnect + substitutions + stitched:
-            point = locations[name]
-            stream.write(f'eco_connect {{{name}}} {pin} {{{reference_text(choose(reference, point))}}}\n')
+        for name, (master, (x, y), pins) in plan.items():
+            text = ' '.join(f'{pin} {{{reference_text(reference)}}}' for pin, reference in pins.items())
+            stream.write(f'eco_cell {{{name}}} {master} {int(x)} {int(y)} {{{text}}}\n')
+        for name, pin, reference in connections:
+            stream.write(f'eco_connect {{{name}}} {pin} {{{reference_text(reference)}}}\n')
+    print(f'eco netlist: {buffers} buffers keep every net within a fanout of {MAX_FANOUT}')
 
     print(f'eco netlist: {len(changed)} changed inputs, {len(new_flops)} new registers, '
           f'{len(cells)} gates to add')

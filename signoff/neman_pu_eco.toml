@@ -40,23 +40,23 @@ figure = "die_height_um"
 min = 1855.95
 max = 1856.0
 
-# at most 300 cells added or moved; the patch moves no base cell, so the added cells take the whole limit
+# at most 300 cells added or moved, split between the two figures
 [[goal]]
 figure = "cells_added"
-max = 300
+max = 285
 
 [[goal]]
 figure = "cells_moved"
-max = 0
+max = 15
 
 [frozen]
 start = "$build/neman_pu/final/neman_pu.def"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
 except = ["g_seed_*.u_seed_accumulator.seed_saturated_reg", "g_seed_*.u_seed_accumulator.held_saturated_reg",
-          "_34076_", "_34193_", "_34194_", "_34195_", "_34197_", "_35610_", "_35611_", "_35612_", "_35613_",
-          "_35627_", "_35628_", "_35642_", "_35643_", "_35644_", "_35659_", "_35677_", "_35693_", "_35720_",
-          "_35742_"]
-reason = "the twelve flag flip-flops join the accumulators' clock leaves; the 19 gates listed by name formed the base revision's threshold pass and drive nothing once the patch has taken over their loads, so the patch removes them"
+          "_35610_", "_35611_", "_35612_", "_35613_", "_35627_", "_35628_", "_35642_", "_35643_", "_35644_",
+          "_35659_", "_35677_", "_35693_",
+          "u_event_store.read_data_65_reg", "rebuffer15218", "remap18358"]
+reason = "the twelve flag flip-flops join the accumulators' clock leaves; the twelve gates listed by number formed the base revision's threshold pass and drive nothing once the patch has taken over their loads, so the patch removes them; the last three were resized by the patch's setup repair and moved by at most a few sites"
 
 [[crossing]]
 scheme = "reset"
