@@ -29,7 +29,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
   NUM_CORES=$(THREADS) OPENROAD_EXE=$(ROUTER_EXE)
 
 .PHONY: all synth floorplan place cts global-route route final timing early check-floorplan equivalence \
-  clock-report channel-overflow estimate-error eco-source eco signoff power-sources views view-check antenna-strict antenna-strict-eco picture scan-shift reset-x model-test bench ci FORCE
+  clock-report channel-overflow estimate-error eco-source eco signoff power-sources views view-check antenna-strict antenna-strict-eco clock-report-eco channel-overflow-eco check-floorplan-eco bench-eco picture scan-shift reset-x model-test bench ci FORCE
 all: place timing early check-floorplan equivalence
 
 # A stage runs again when the contents of its inputs, its settings or the tools change, not their
@@ -163,7 +163,7 @@ $(FINAL).gds: $(STAMPS)/final.sum
 	mkdir -p $(BLOCK)/final
 	for kind in odb def v spef gds; do cp $(ORFS_RESULTS)/6_final.$$kind $(FINAL).$$kind; done
 
-$(FINAL_ODB) $(FINAL).def $(FINAL).v: $(FINAL).gds ;
+$(FINAL_ODB) $(FINAL).def $(FINAL).v $(ORFS_RESULTS)/6_1_fill.sdc: $(FINAL).gds ;
 
 final: $(FINAL).gds
 
@@ -178,6 +178,7 @@ ECO_PATCHES := eco/rtl.patch eco/model.patch eco/bench.patch
 ECO_NETLIST := $(ECO_BLOCK)/synth/$(TOP).v
 ECO_PATCH := $(ECO_BLOCK)/patch/patch.tcl
 ECO_RESULTS := $(BLOCK)/orfs/results/ihp-sg13g2/$(TOP)/eco
+ECO_REPORTS := $(BLOCK)/orfs/reports/ihp-sg13g2/$(TOP)/eco
 ECO_FINAL := $(ECO_BLOCK)/final/$(TOP)
 ORFS_ECO = $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco,$(ORFS))
 
@@ -224,9 +225,12 @@ $(STAMPS)/eco_layout.sum: $(ECO_LAYOUT_INPUTS) FORCE
 
 $(ECO_FINAL).gds: $(STAMPS)/eco_layout.sum
 	rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS)
+	rm -rf $(ECO_REPORTS)
 	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_START=$(abspath $(FINAL)) \
 	  ECO_PATCH=$(abspath $(ECO_PATCH)) ECO_SETUP_MARGIN=0.0 > $(ECO_BLOCK)/eco.log 2>&1
 	test -f $(ECO_RESULTS)/6_1_fill.odb || { tail -n 20 $(ECO_BLOCK)/eco.log; exit 1; }
+	if [ -f $(ECO_REPORTS)/6_0_eco_congestion.rpt ]; then cp $(ECO_REPORTS)/6_0_eco_congestion.rpt $(ECO_BLOCK)/congestion.rpt; \
+	  else : > $(ECO_BLOCK)/congestion.rpt; fi
 	grep "^eco:\|^worst slack" $(ECO_BLOCK)/eco.log | grep -v "^eco: removed _"
 	cp $(ORFS_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	$(ORFS_ECO) do-6_report do-gds
@@ -235,19 +239,35 @@ $(ECO_FINAL).gds: $(STAMPS)/eco_layout.sum
 
 eco: $(ECO_FINAL).gds
 
-# insertion delay, skew and fanout of the clock tree at each corner, each in a session of its own
-clock-report: $(FINAL).gds
+# insertion delay, skew and fanout of the clock tree of $(1) at each corner, each in a session of
+# its own, with at most $(2) sinks on an accumulator leaf
+define report_clock
 	for corner in slow fast; do \
-	  STAGE=$(abspath $(ORFS_RESULTS))/6_final CORNER=$$corner SDC=$(CURDIR)/constraints/func.sdc \
-	    PLATFORM_DIR=$(PLATFORM_DIR) $(ROUTER) flow/clock_report.tcl > $(BLOCK)/final/clock_$$corner.log 2>&1; \
-	  status=$$?; sed -n '/^clock report/,$$p' $(BLOCK)/final/clock_$$corner.log; [ $$status -eq 0 ] || exit 1; \
+	  STAGE=$(abspath $(1)) CORNER=$$corner SDC=$(CURDIR)/constraints/func.sdc ACCUMULATOR_LEAF_LIMIT=$(2) \
+	    PLATFORM_DIR=$(PLATFORM_DIR) $(ROUTER) flow/clock_report.tcl > $(1).clock_$$corner.log 2>&1; \
+	  status=$$?; sed -n '/^clock report/,$$p' $(1).clock_$$corner.log; [ $$status -eq 0 ] || exit 1; \
 	done
+endef
+
+clock-report: $(FINAL).gds
+	$(call report_clock,$(ORFS_RESULTS)/6_final,6)
+
+# the ECO's new flip-flops join accumulator leaves, which may then carry the kit's fanout limit
+clock-report-eco: $(ECO_FINAL).gds
+	$(call report_clock,$(ECO_RESULTS)/6_final,8)
 
 # global-route overflow in the SRAM channels, and in the strips and the logic region
+define channel_overflow
+	STAGE=$(abspath $(1)) REPORT=$(abspath $(2)) $(ROUTER) flow/channel_overflow.tcl > $(2).log 2>&1; status=$$?; \
+	  sed -n '/^region/,$$p;/^FAIL/p' $(2).log; exit $$status
+endef
+
 channel-overflow: $(GLOBAL_ROUTE_ODB)
-	STAGE=$(abspath $(ORFS_RESULTS))/5_1_grt REPORT=$(abspath $(CONGESTION)) $(ROUTER) flow/channel_overflow.tcl \
-	  > $(BLOCK)/global_route/channel_overflow.log 2>&1; status=$$?; \
-	  sed -n '/^region/,$$p;/^FAIL/p' $(BLOCK)/global_route/channel_overflow.log; exit $$status
+	$(call channel_overflow,$(ORFS_RESULTS)/5_1_grt,$(CONGESTION))
+
+# the ECO's incremental global routes, on its final database
+channel-overflow-eco: $(ECO_FINAL).gds
+	$(call channel_overflow,$(ECO_RESULTS)/6_final,$(ECO_BLOCK)/congestion.rpt)
 
 # slack from the repairs' placement estimates against the sign-off's extraction, at the SRAM
 # inputs (hold, fast corner), on the read bus (setup, slow corner) and at every register input
@@ -282,25 +302,43 @@ timing: $(BLOCK)/place/timing.txt
 early: $(PLACED_DEF)
 	signoff run signoff/$(TOP).toml --early $(PLACED_DEF) --out $(BLOCK)/early
 
-# floorplan and scan targets on the placed layout and the flow's settings
-check-floorplan: $(PLACED_DEF) $(FLOORPLAN_DEF)
-	DEF=$(abspath $(PLACED_DEF)) FLOORPLAN_DEF=$(abspath $(FLOORPLAN_DEF)) \
+# floorplan and scan targets on the placed layout and the flow's settings, and on the ECO's layout
+define check_floorplan
+	DEF=$(abspath $(1)) FLOORPLAN_DEF=$(abspath $(FLOORPLAN_DEF)) \
 	  CONFIG=$(CURDIR)/flow/config.mk PLATFORM_DIR=$(PLATFORM_DIR) $(ROUTER) flow/check_floorplan.tcl
+endef
+
+check-floorplan: $(PLACED_DEF) $(FLOORPLAN_DEF)
+	$(call check_floorplan,$(PLACED_DEF))
+
+check-floorplan-eco: $(ECO_FINAL).gds $(FLOORPLAN_DEF)
+	$(call check_floorplan,$(ECO_FINAL).def)
 
 # placed netlist against the sources
 equivalence: $(PLACED_DEF)
 	$(call prove_equivalence,$(BLOCK)/equivalence,$(BLOCK)/place/$(TOP).v,$(SYNTH_SOURCES),$(BLOCK)/synth/stages)
 
-# every stage from a clean build to GDS, the sign-off command and the project's own checks
+# every stage of both revisions from a clean build to GDS, the sign-off command on each in turn,
+# and the project's own checks on each; the stricter antenna checks run beside the sign-off
+OWN_CHECKS := clock-report channel-overflow check-floorplan "scan-shift SIM_NETLIST=$(FINAL).v" \
+  "reset-x SIM_NETLIST=$(FINAL).v" clock-report-eco channel-overflow-eco check-floorplan-eco \
+  "scan-shift SIM_NETLIST=$(ECO_FINAL).v" "reset-x SIM_NETLIST=$(ECO_FINAL).v" views view-check
 signoff:
 	rm -rf $(BLOCK)
 	$(MAKE) --no-print-directory final
 	$(MAKE) --no-print-directory power-sources
+	$(MAKE) --no-print-directory eco
 	@failed=0; \
+	( $(call check_antennas,$(FINAL),$(BLOCK)/final/antenna_strict) ) > $(BLOCK)/antenna_strict.log 2>&1 & base=$$!; \
+	( $(call check_antennas,$(ECO_FINAL),$(ECO_BLOCK)/final/antenna_strict) ) > $(ECO_BLOCK)/antenna_strict.log 2>&1 & eco=$$!; \
 	signoff run signoff/$(TOP).toml -D build=$(BUILD) -j $(THREADS) --out $(BLOCK)/signoff || failed=$$((failed + 1)); \
-	for step in clock-report channel-overflow check-floorplan "scan-shift SIM_NETLIST=$(FINAL).v" "reset-x SIM_NETLIST=$(FINAL).v"; do \
+	signoff run signoff/$(TOP)_eco.toml -D build=$(BUILD) -j $(THREADS) --out $(ECO_BLOCK)/signoff || failed=$$((failed + 1)); \
+	wait $$base || { failed=$$((failed + 1)); echo "signoff: antenna-strict FAILED"; }; tail -n 3 $(BLOCK)/antenna_strict.log; \
+	wait $$eco || { failed=$$((failed + 1)); echo "signoff: antenna-strict-eco FAILED"; }; tail -n 3 $(ECO_BLOCK)/antenna_strict.log; \
+	for step in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "signoff: $$step FAILED"; }; \
 	done; \
+	echo "signoff: $$failed failed"; \
 	test $$failed -eq 0
 
 # feed points of the drop analysis, where the chip's TopMetal2 straps cross the TopMetal1 straps
@@ -347,11 +385,8 @@ view-check: flow/view_check.py
 
 # kit antenna rules on the GDS of $(1) without the credit of diffusion that joins only through a
 # higher metal, the deck derived at run time into the folder $(2)
-define check_antennas
-	mkdir -p $(2)
-	python3 flow/antenna_strict.py --gds $(1).gds --top $(TOP) --def $(1).def --output $(2) --threads 2 \
-	  > $(2)/markers.txt; status=$$?; tail -n 20 $(2)/markers.txt; exit $$status
-endef
+check_antennas = mkdir -p $(2) && python3 flow/antenna_strict.py --gds $(1).gds --top $(TOP) --def $(1).def \
+  --output $(2) --threads 2 > $(2)/markers.txt; status=$$?; tail -n 20 $(2)/markers.txt; exit $$status
 
 antenna-strict: $(FINAL).gds flow/antenna_strict.py
 	$(call check_antennas,$(FINAL),$(BLOCK)/final/antenna_strict)
@@ -368,12 +403,17 @@ picture: $(FINAL).def flow/picture.py
 model-test:
 	python3 -m pytest -q model/test_model.py
 
-# specification lock, design description, bench runs, coverage and mutants on the RTL
+# specification lock, design description, bench runs, coverage and mutants on the RTL, and on the
+# ECO's patched RTL with its patched bench
 bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BLOCK)/signoff-rtl
 
+bench-eco: $(ECO_BLOCK)/design.json
+	signoff run signoff/$(TOP)_eco.toml -D build=$(BUILD) --only lock,design,bench,coverage,mutants \
+	  --out $(ECO_BLOCK)/signoff-rtl
+
 # the checks of every landing, counted on the last line
-CI_STEPS := model-test bench place timing early check-floorplan equivalence scan-shift reset-x
+CI_STEPS := model-test bench bench-eco place timing early check-floorplan equivalence scan-shift reset-x
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
