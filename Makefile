@@ -29,7 +29,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
   NUM_CORES=$(THREADS) OPENROAD_EXE=$(ROUTER_EXE)
 
 .PHONY: all synth floorplan place cts global-route route final timing early check-floorplan equivalence \
-  clock-report channel-overflow estimate-error eco-source eco signoff power-sources views view-check antenna-strict antenna-strict-eco clock-report-eco channel-overflow-eco check-floorplan-eco bench-eco picture scan-shift reset-x model-test bench ci FORCE
+  clock-report channel-overflow estimate-error eco-source eco signoff power-sources views view-check antenna-strict antenna-strict-eco clock-report-eco channel-overflow-eco check-floorplan-eco bench-eco closure-paths picture scan-shift reset-x model-test bench ci FORCE
 all: place timing early check-floorplan equivalence
 
 # A stage runs again when the contents of its inputs, its settings or the tools change, not their
@@ -322,7 +322,7 @@ equivalence: $(PLACED_DEF)
 # and the project's own checks on each; the stricter antenna checks run beside the sign-off
 OWN_CHECKS := clock-report channel-overflow check-floorplan "scan-shift SIM_NETLIST=$(FINAL).v" \
   "reset-x SIM_NETLIST=$(FINAL).v" clock-report-eco channel-overflow-eco check-floorplan-eco \
-  "scan-shift SIM_NETLIST=$(ECO_FINAL).v" "reset-x SIM_NETLIST=$(ECO_FINAL).v" views view-check
+  "scan-shift SIM_NETLIST=$(ECO_FINAL).v" "reset-x SIM_NETLIST=$(ECO_FINAL).v" views view-check closure-paths
 signoff:
 	rm -rf $(BLOCK)
 	$(MAKE) --no-print-directory final
@@ -393,6 +393,23 @@ antenna-strict: $(FINAL).gds flow/antenna_strict.py
 
 antenna-strict-eco: $(ECO_FINAL).gds flow/antenna_strict.py
 	$(call check_antennas,$(ECO_FINAL),$(ECO_BLOCK)/final/antenna_strict)
+
+# the five worst paths of each group, setup at the slow corner and hold at the fast one, in both modes,
+# on the sign-off's parasitics of the layout $(1), into the file $(2)
+define closure_paths
+	rm -f $(2)
+	for mode in func shift; do for corner in slow fast; do \
+	  spef=$$(ls $(abspath $(dir $(1)))/../signoff/parasitics/$${corner}_*.spef) || exit 1; \
+	  STAGE=$(abspath $(1)) CORNER=$$corner MODE=$$mode SDC=$(CURDIR)/constraints/$$mode.sdc SPEF=$$spef \
+	    PLATFORM_DIR=$(PLATFORM_DIR) $(ROUTER) flow/closure_paths.tcl > $(2).log 2>&1 || { tail -n 20 $(2).log; exit 1; }; \
+	  sed -n '/^closure paths/,$$p' $(2).log | grep -v "^\[" >> $(2); \
+	done; done
+	cat $(2)
+endef
+
+closure-paths: flow/closure_paths.tcl
+	$(call closure_paths,$(FINAL),$(BLOCK)/final/closure_paths.txt)
+	$(call closure_paths,$(ECO_FINAL),$(ECO_BLOCK)/final/closure_paths.txt)
 
 # a picture of the routed block
 picture: $(FINAL).def flow/picture.py
