@@ -29,7 +29,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
   NUM_CORES=$(THREADS) OPENROAD_EXE=$(ROUTER_EXE)
 
 .PHONY: all synth floorplan place cts global-route route final timing early check-floorplan equivalence \
-  clock-report channel-overflow estimate-error eco-source eco signoff power-sources views view-check antenna-strict antenna-strict-eco clock-report-eco channel-overflow-eco check-floorplan-eco bench-eco closure-paths picture scan-shift reset-x model-test bench ci FORCE
+  clock-report channel-overflow estimate-error eco-source eco fill signoff power-sources views view-check antenna-strict antenna-strict-eco clock-report-eco channel-overflow-eco check-floorplan-eco bench-eco closure-paths picture scan-shift reset-x model-test bench ci FORCE
 all: place timing early check-floorplan equivalence
 
 # A stage runs again when the contents of its inputs, its settings or the tools change, not their
@@ -239,6 +239,34 @@ $(ECO_FINAL).gds: $(STAMPS)/eco_layout.sum
 
 eco: $(ECO_FINAL).gds
 
+# metal and active fill of the GDS of $(1), in its top cell and clear of the SRAMs, then the density of
+# every layer against the kit's rules; TopMetal2 is the chip's, so its density is printed and not judged
+PYTHON_EXE ?= python3
+define fill
+	start=$$(date +%s); \
+	$(PYTHON_EXE) flow/fill.py $(1).gds $(1)_filled.gds.new --threads $(THREADS) > $(1)_filled.log 2>&1 \
+	  || { tail -n 20 $(1)_filled.log; exit 1; }; \
+	echo "fill: $$(( $$(date +%s) - start )) s" | tee -a $(1)_filled.log
+	$(PYTHON_EXE) flow/density_report.py $(1)_filled.gds.new --threads $(THREADS) --chip-layers TopMetal2 \
+	  --json $(1)_filled.density.json
+	mv $(1)_filled.gds.new $(1)_filled.gds
+endef
+
+FILL_INPUTS := flow/fill.py flow/density_report.py
+$(STAMPS)/fill.sum: $(FINAL).gds $(FILL_INPUTS) FORCE
+	$(call digest,$(FINAL).gds $(FILL_INPUTS),$(THREADS))
+
+$(STAMPS)/eco_fill.sum: $(ECO_FINAL).gds $(FILL_INPUTS) FORCE
+	$(call digest,$(ECO_FINAL).gds $(FILL_INPUTS),$(THREADS))
+
+$(FINAL)_filled.gds: $(STAMPS)/fill.sum
+	$(call fill,$(FINAL))
+
+$(ECO_FINAL)_filled.gds: $(STAMPS)/eco_fill.sum
+	$(call fill,$(ECO_FINAL))
+
+fill: $(FINAL)_filled.gds $(ECO_FINAL)_filled.gds
+
 # insertion delay, skew and fanout of the clock tree of $(1) at each corner, each in a session of
 # its own, with at most $(2) sinks on an accumulator leaf
 define report_clock
@@ -328,9 +356,10 @@ signoff:
 	$(MAKE) --no-print-directory final
 	$(MAKE) --no-print-directory power-sources
 	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory fill
 	@failed=0; \
-	( $(call check_antennas,$(FINAL),$(BLOCK)/final/antenna_strict) ) > $(BLOCK)/antenna_strict.log 2>&1 & base=$$!; \
-	( $(call check_antennas,$(ECO_FINAL),$(ECO_BLOCK)/final/antenna_strict) ) > $(ECO_BLOCK)/antenna_strict.log 2>&1 & eco=$$!; \
+	( $(call check_antennas,$(FINAL)_filled.gds,$(FINAL).def,$(BLOCK)/final/antenna_strict) ) > $(BLOCK)/antenna_strict.log 2>&1 & base=$$!; \
+	( $(call check_antennas,$(ECO_FINAL)_filled.gds,$(ECO_FINAL).def,$(ECO_BLOCK)/final/antenna_strict) ) > $(ECO_BLOCK)/antenna_strict.log 2>&1 & eco=$$!; \
 	signoff run signoff/$(TOP).toml -D build=$(BUILD) -j $(THREADS) --out $(BLOCK)/signoff || failed=$$((failed + 1)); \
 	signoff run signoff/$(TOP)_eco.toml -D build=$(BUILD) -j $(THREADS) --out $(ECO_BLOCK)/signoff || failed=$$((failed + 1)); \
 	wait $$base || { failed=$$((failed + 1)); echo "signoff: antenna-strict FAILED"; }; tail -n 3 $(BLOCK)/antenna_strict.log; \
@@ -363,7 +392,8 @@ define write_views
 	    RCX_RULES=$(RCX_RULES) PLATFORM_DIR=$(PLATFORM_DIR) \
 	    $(ROUTER) flow/views.tcl > $(2)/$$corner.log 2>&1 || { tail -n 20 $(2)/$$corner.log; exit 1; }; \
 	done
-	cp $(1).gds $(1).v $(2)/
+	cp $(1)_filled.gds $(2)/$(TOP).gds
+	cp $(1).v $(2)/
 	ls $(2)
 endef
 
@@ -375,7 +405,7 @@ define check_views
 endef
 
 VIEW_INPUTS := flow/views.tcl flow/handoff_sdc.tcl constraints/func.sdc constraints/shift.sdc
-views: $(FINAL).gds $(ECO_FINAL).gds $(VIEW_INPUTS)
+views: $(FINAL)_filled.gds $(ECO_FINAL)_filled.gds $(VIEW_INPUTS)
 	$(call write_views,$(FINAL),$(BLOCK)/views)
 	$(call write_views,$(ECO_FINAL),$(ECO_BLOCK)/views)
 
@@ -385,14 +415,14 @@ view-check: flow/view_check.py
 
 # kit antenna rules on the GDS of $(1) without the credit of diffusion that joins only through a
 # higher metal, the deck derived at run time into the folder $(2)
-check_antennas = mkdir -p $(2) && python3 flow/antenna_strict.py --gds $(1).gds --top $(TOP) --def $(1).def \
-  --output $(2) --threads 2 > $(2)/markers.txt; status=$$?; tail -n 20 $(2)/markers.txt; exit $$status
+check_antennas = mkdir -p $(3) && python3 flow/antenna_strict.py --gds $(1) --top $(TOP) --def $(2) \
+  --output $(3) --threads 2 > $(3)/markers.txt; status=$$?; tail -n 20 $(3)/markers.txt; exit $$status
 
-antenna-strict: $(FINAL).gds flow/antenna_strict.py
-	$(call check_antennas,$(FINAL),$(BLOCK)/final/antenna_strict)
+antenna-strict: $(FINAL)_filled.gds flow/antenna_strict.py
+	$(call check_antennas,$(FINAL)_filled.gds,$(FINAL).def,$(BLOCK)/final/antenna_strict)
 
-antenna-strict-eco: $(ECO_FINAL).gds flow/antenna_strict.py
-	$(call check_antennas,$(ECO_FINAL),$(ECO_BLOCK)/final/antenna_strict)
+antenna-strict-eco: $(ECO_FINAL)_filled.gds flow/antenna_strict.py
+	$(call check_antennas,$(ECO_FINAL)_filled.gds,$(ECO_FINAL).def,$(ECO_BLOCK)/final/antenna_strict)
 
 # the five worst paths of each group, setup at the slow corner and hold at the fast one, in both modes,
 # on the sign-off's parasitics of the layout $(1), into the file $(2)

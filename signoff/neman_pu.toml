@@ -10,7 +10,7 @@ build = "build"
 [files]
 synth = "$build/neman_pu/synth/neman_pu.v"
 def = "$build/neman_pu/final/neman_pu.def"
-gds = "$build/neman_pu/final/neman_pu.gds"
+gds = "$build/neman_pu/final/neman_pu_filled.gds"
 
 [[mode]]
 name = "func"
@@ -27,8 +27,8 @@ stage = "layout"
 reason = "flip-flops become scan flip-flops after the floorplan and are stitched into chains after global placement, so the RTL ties the scan outputs low"
 
 [decks]
-# the kit's extra rules are left out above 10,000 cells, as at a release, to keep a run within the hour
-extra_rules = false
+extra_rules = true
+density = true
 
 # outline fixed at RTL freeze from the frozen netlist's area at 52%
 [[goal]]

@@ -10,7 +10,7 @@ build = "build"
 [files]
 synth = "$build/neman_pu/eco/synth/neman_pu.v"
 def = "$build/neman_pu/eco/final/neman_pu.def"
-gds = "$build/neman_pu/eco/final/neman_pu.gds"
+gds = "$build/neman_pu/eco/final/neman_pu_filled.gds"
 
 [[mode]]
 name = "func"
@@ -27,7 +27,8 @@ stage = "layout"
 reason = "flip-flops become scan flip-flops after the floorplan and are stitched into chains after global placement, so the RTL ties the scan outputs low; the ECO's flip-flops join those chains"
 
 [decks]
-extra_rules = false
+extra_rules = true
+density = true
 
 # the base layout's outline
 [[goal]]
