@@ -45,7 +45,10 @@ the review of a change to the broadcast stage, and DR14 and DR15 from a second r
      - Flags are formed at the broadcast stage, the flag is ORed into the threshold pass, and the full-scale
        select acts on the two fields of a beat after the jet-list select. As built, the flags come from the read
        registers beside the band-sum adders, and the estimate is about 232 cells at SEEDS = 6.
-     - The ECO run's cell count against 300, from its frozen figures. Still to come.
+     - Run R07: 272 cells added (248 gates, 12 fan-out buffers and 12 flip-flops) and 3 moved, against the
+       limit of 300, from the sign-off's frozen figures. Synthesis maps the flags and the picks with
+       two-input cells (about 275 gates), so the ECO script places its own four-input and 4-to-1 gates there
+       (*Neman-PU plan*, section Saturation ECO).
    * - DR4
      - With the accumulators' clock enabled only during the re-read (edges 25 to 42), they missed the seed
        load and the last three words, which they add at edges 43 to 45, so a seed in column 31 lost its jet.
@@ -63,7 +66,8 @@ the review of a change to the broadcast stage, and DR14 and DR15 from a second r
      - medium
      - The ECO flip-flops sit with the accumulators, whose clock runs at edges 27 to 47 and whose leaves are
        built with at most 6 sinks.
-     - The ECO run's clock-tree check and the patched bench. Still to come.
+     - Run R07: the ECO's clock report (at most 8 sinks on an accumulator leaf, skew within its limit) and
+       the patched bench, whose back-to-back events set flags at edges 28 to 43.
    * - DR6
      - S(6, *c*) contains every element of S(7, *c*). With a same-column tie going to the lower row, a single
        deposit in row 0 gave its seed in row 0, but the mirrored deposit in row 7 gave its seed in row 6, so
@@ -100,7 +104,7 @@ the review of a change to the broadcast stage, and DR14 and DR15 from a second r
      - low
      - The estimate is 710,000 µm² (6,500 x 68.95 µm² and 26,000 x 10 µm²), which gives a core of about
        1.16 mm by 1.85 mm at 52%. The outline is fixed from the measured area at RTL freeze.
-     - The layout runs from RTL freeze, with placed utilization against 52%. Still to come.
+     - Runs R04 to R07, placed at 0.519 against 52% (*Neman-PU plan*, section Core size).
    * - DR11
      - EM ET 255 at row 3, column 10 and ET 5 at row 3, column 9, with nothing else, give six equal 3 x 3
        sums of 260. The tie rules put the seed at row 2, column 9, whose element is empty, so with the
@@ -109,7 +113,8 @@ the review of a change to the broadcast stage, and DR14 and DR15 from a second r
      - medium, kept
      - None. The ECO defines saturation on the seed element, so the rule is kept as defined and is stated
        with this case in *Neman-PU plan*, section Saturation ECO.
-     - The patched bench of the ECO, with this case and its expected result. Still to come.
+     - ``test=saturation`` of the patched bench, event 1, sent as 254 (*Neman-PU verification plan*, section
+       Saturation ECO runs).
    * - DR12
      - A single deposit in row 4, column *c*, on an empty background gives equal 3 x 3 sums in rows 3 to 5
        of columns *c* − 1 to *c* + 1. The earliest column wins across columns. In column *c* − 1, row 3 wins
@@ -159,5 +164,5 @@ the review of a change to the broadcast stage, and DR14 and DR15 from a second r
        holds it through the last beat, and the beats select it with their jets. Its 12 cells are in the
        estimate, and it sits on the accumulators' leaves, which are built with room for both flip-flops
        (*Neman-PU plan*, section Saturation ECO).
-     - The patched bench of the ECO, with back-to-back events where only the first or only the second has
-       a saturated seed element (*Neman-PU verification plan*, section Saturation ECO runs). Still to come.
+     - ``test=saturation`` of the patched bench, events 13 to 16, back to back with only the first or only
+       the second saturated (*Neman-PU verification plan*, section Saturation ECO runs).

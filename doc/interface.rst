@@ -270,3 +270,32 @@ word or packet while ``in_ready`` is low            ignored, no acknowledgement 
 word or packet in the first cycle of ``in_ready``   accepted
 reset in mid-traffic                                every event and queued word is lost, defaults restored
 ==================================================  ==========================================================
+
+Revisions
+---------
+
+The block exists in two revisions that differ only in the ET of some jet words. Ports, framing,
+configuration, rho words, latency and the message queue are the same in both.
+
+========== =======================================================================================
+revision   saturation handling
+========== =======================================================================================
+base       none, every jet is sent as section Jets gives
+saturation a jet whose seed element is saturated is sent at full scale
+========== =======================================================================================
+
+The seed element of a seed at (*r*, *c*) is the element at the seed's own position, which arrives in lane
+8 (*c* mod 2) + *r* of word *c* div 2 + 1. It is saturated when its EM ET or its hadronic ET is 255. In the
+saturation revision the jet of such a seed has ET 0xFFFF, with no subtraction, and since 0xFFFF is not below
+any jet_threshold the jet is always sent. Its rank, column and row, its place in the jet list and the timing
+of its beat are as in the base revision. A subtracted ET cannot reach 0xFFFF, because a 5 x 5 sum is at
+most 12,750, so the value marks saturation unambiguously.
+
+Only the seed element counts. A saturated element anywhere else, in the seed's 5 x 5 window included,
+changes nothing, and it still enters the window sums, the maxima, the histograms and rho as before. For
+example, EM ET 255 at row 3, column 10 and ET 5 at row 3, column 9, with every other element empty, give
+equal 3 x 3 sums of 260 at six positions, the tie rules put the seed at row 2, column 9, whose element is
+empty, and with the default configuration the jet is sent subtracted, as 254.
+
+The jets of an event depend only on that event's own seed elements. When events follow at the 21-cycle
+spacing, a saturated seed element in one event never changes the jets of the event before or after it.

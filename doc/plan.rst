@@ -791,9 +791,16 @@ At the slow corner the SRAM inputs have setup times below zero but need up to 1.
 0.85 ns on A_ADDR (0.41 ns and 0.34 ns at the fast corner). Paths into the SRAMs therefore need about 1.1 ns
 of minimum delay at the slow corner, plus any skew between the launching register and the SRAM clock pin.
 The write data cover part of this with their wire up the west strip. Hold repair makes up the rest, and
-the whole of it for the address and enables from the bank control. Estimated wires read the nets into the
-SRAMs up to 0.1 ns faster than extraction does, so repair works to a hold uncertainty of 0.5 ns at the SRAM
-clock pins, 0.45 ns above that of the constraints, and keeps a hold margin of 0.1 ns everywhere.
+the whole of it for the address and enables from the bank control.
+
+Repair works from placement estimates until the routed block is repaired once more on extracted wires,
+so its margins cover the difference between those estimates and the sign-off's extraction. It was
+measured on the routed block of run R04 (``make estimate-error``). At the fast corner the estimate read
+hold up to 0.58 ns better than extraction on long paths into the far SRAMs, but those had more than 1.3 ns
+of hold slack. On every register and SRAM input within 0.3 ns of its hold limit it read at most 0.12 ns
+better. On the read bus at the slow corner it read setup at most 0.22 ns better. Repair therefore keeps a
+hold margin of 0.15 ns and a setup margin of 0.25 ns, each 0.03 ns above the measured difference, with the
+constraints' own hold uncertainty at the SRAMs as everywhere (run record *R06 repair margins*).
 
 Ports
 ~~~~~
@@ -992,6 +999,60 @@ the capture flip-flops in the accumulators, so it is timed again in the ECO run.
 sums and the registers of the accumulators and the jet builder keep stable names through synthesis and
 layout, so that the ECO script finds them. No local density limit keeps room for the new cells, which rely
 on the block's measured utilization (section Floorplan).
+
+As built
+~~~~~~~~
+
+The RTL change is synthesized again with the base revision's script. No tool gives the difference as a
+patch of the routed netlist, so ``flow/eco_netlist.py`` finds it by simulation. Both netlists are simulated
+on the same random values at every register output, SRAM output and input port, matched by name, and a
+net of the new netlist whose values equal those of a base net is taken from the base. With the new
+flip-flops held at zero the revision behaves as the base, so a changed net that then equals a base net is
+that net's new version. The first such nets after the new flip-flops, the threshold pass of each seed, are
+built anew and take over the loads of their base nets, which keeps the jet-list compaction behind them.
+Each other changed register input, the 32 ET bits of the two beat words, becomes its base net ORed with one
+net of the new netlist. The sign-off's equivalence check then proves the layout's netlist against the new
+RTL.
+
+Synthesis maps the lane flags and the picks with two-input cells, about 275 gates. ``flow/eco_map.py``
+gives the same logic with an sg13g2_and4_1 for each four bits and an sg13g2_a22oi_1 for each flag, an
+sg13g2_buf_4 that drives the flag from the element-ET adders to the six accumulators, and five
+sg13g2_mux4_1 for each pick. The word match comes from the base's own decode wherever the base has it. The
+seed row is on the accumulators' critical path, so the four first multiplexers of a pick read its two low
+bits through buffers of their own. A net above the kit's fanout limit of 8 gets buffers.
+
+``flow/eco.tcl`` applies the patch to the routed base database. It takes out the fillers, places each new
+cell at the weighted middle of what it connects to, legalizes the new cells with every base cell locked,
+routes the changed nets incrementally, extracts, repairs setup to zero slack on the flow's extraction,
+routes what repair changed, and puts back fillers and supplies. The result goes through the flow's final
+report and GDS as the variant eco.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 80 20
+
+   * - part, as built in run R07
+     - cells
+   * - lane flags with their buffers (16 x 6)
+     - 96
+   * - picks, five multiplexers and two row buffers a seed
+     - 42
+   * - word match, capture and held flag logic
+     - 38
+   * - threshold pass of each seed
+     - 16
+   * - ET bits of the beat words and their flag selects
+     - 56
+   * - fan-out buffers
+     - 12
+   * - flip-flops
+     - 12
+   * - added
+     - 272
+
+Setup repair resized five base cells, three of which moved by a few sites, and 12 gates of the base's
+threshold pass drive nothing after the patch and are removed. Added and moved cells come to 275 against
+the limit of 300.
 
 The ECO is a script on the routed database of the base revision, with the RTL change as a patch. The result
 is proved equivalent to the patched RTL and signed off again with the same limits. The patched bench adds

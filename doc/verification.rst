@@ -51,19 +51,86 @@ with the RTL, by the scan shift simulation of the chains and by the four-state r
 Saturation ECO runs
 -------------------
 
-The ECO is not built yet. Its patched bench runs every run above with the patched model, where no
-element is saturated and nothing may change, and adds one run for these cases:
+The ECO revision is checked by the same testbench and model with the patches ``eco/model.patch`` and
+``eco/bench.patch`` applied. In the patched model, a seed whose seed element has EM or hadronic ET at 255
+gives a jet of ET 0xFFFF that is sent whatever the jet_threshold. The base behaviour is kept behind a flag
+(``saturation=False``, ``--base`` on the command line) so that the generator can still write the base
+revision's cases. The generator writes the ECO's own cases into ``tests/cases/eco``, together with the ECO's
+expected outputs of every base run that the ECO changes. The patched testbench reads each case file from
+``tests/cases/eco`` where one exists there, and from ``tests/cases`` otherwise. It also checks that every jet
+word has ET 0xFFFF exactly when the seed element at its row and column, in the event words that the
+testbench drove, has a field at 255. This check does not depend on the model.
 
-- EM ET 255 at row 3, column 10 and ET 5 at row 3, column 9 (*Neman-PU design review*, DR11). The seed
-  falls on the empty element at row 2, column 9, and the jet is sent subtracted, as 254 with the default
-  configuration.
-- A seed element with EM ET 255, and one with hadronic ET 255, each sent as 0xFFFF, also with a
-  jet_threshold above the jet's subtracted ET.
-- A saturated seed element in column 31, the last column that can hold a seed, so its flag is set at edge 43.
-- Events *e* and *e* + 1 back to back, where only *e* has a saturated seed element, and the reverse. The
-  beats of *e* leave at edges 49 to 51, after the accumulators have taken the seeds of *e* + 1 at edge 48,
-  so *e* must still report 0xFFFF and *e* + 1 must not (*Neman-PU design review*, DR15).
-- A saturated element that is not a seed element, next to a seed, sent subtracted.
+Two base runs already contain saturated seed elements, so their expected outputs change under the ECO while
+their stimulus stays as it is. In ``density``, 27 jets of 26 events have a seed element with one field at
+255 (the knife-edge events reach element ETs up to 510), and they change 26 beats. In ``dr2``, the two jets
+of one event change one beat. Their ECO expectations are ``tests/cases/eco/density.expect`` and
+``tests/cases/eco/dr2.expect``. The model's unit tests confirm that these files differ from the base files
+only in the ET fields of those jets. No seed element in the other ten base runs has a field at 255, and
+their expected outputs are the same under both revisions. In ``corners``, the full-scale events have no
+maximum, and the three full-scale elements of its event with full-scale elements are not seed elements.
+
+Runs ``dr6`` and ``dr7`` are both short and start and end in reset, so they share one entry
+(``+test=dr6 +next=dr7``). The testbench plays ``dr7`` straight after ``dr6`` and compares each run with
+its own expected outputs, which leaves the twelfth entry free for ``+test=saturation``. The runs of the
+ECO revision are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - entry
+     - expected outputs
+   * - ``+test=workload``, ``reset``, ``malformed``, ``packets``, ``corners``, ``dr1``, ``dr4``, ``dr9``
+     - unchanged
+   * - ``+test=dr6 +next=dr7``
+     - unchanged, one file for each run
+   * - ``+test=dr2``, ``+test=density``
+     - from ``tests/cases/eco``
+   * - ``+test=saturation``
+     - new, 477 cycles
+
+The saturation run sends 19 events, 51 of whose jets have ET 0xFFFF. The generator checks with the model
+that each event does what it is meant to, and stops with an error when an event does not.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - events
+     - content
+   * - 1
+     - DR11 (*Neman-PU design review*): EM ET 255 at row 3, column 10 and ET 5 at row 3, column 9. The seed
+       is at row 2, column 9, and the jet is sent subtracted as 254 with the default configuration.
+   * - 2 to 9
+     - Four saturated seed elements and two seed elements with one field at 254 in each event, EM ET 255 in
+       the first four events and hadronic ET 255 in the last four. Between them they use every lane of the
+       read bus with each field, and every seed rank and both words of a beat hold a saturated jet.
+   * - 10
+     - Saturated seed elements in column 31, one of them with both fields at 255.
+   * - 11 and 12
+     - Saturated elements beside seeds and not seed elements: in the seed's own word, in the next and the
+       previous word, and across the phi wrap (columns 31 and 0). Those jets are sent subtracted.
+   * - 13 to 16
+     - DR15: back-to-back events in which only the first is saturated (ranks 0, 3 and 5, the last in column
+       31), then two events in which only the second is saturated. The second one's saturated seeds are in
+       columns 0 to 3, so their flags are set while the jet beats of the event before it leave.
+   * - 17 and 18
+     - jet_threshold of 600 and 0xFFFF, above every subtracted ET. Only the saturated jets are sent.
+   * - 19
+     - bin_shift 7 and area_full 255, so rho times the area exceeds the 5 x 5 sum and the subtracted ET
+       is 0. The jet is sent as 0xFFFF.
+
+With the patched testbench, the base RTL passes the ten runs with unchanged expectations, the ``dr6`` and
+``dr7`` entry included. It fails ``dr2`` (one mismatching beat), ``density`` (26 mismatching beats, exactly the
+lines that the ECO changes) and ``saturation`` (37 mismatching beats). The independent jet check reports 2,
+27 and 42 jets respectively whose seed element is saturated but whose ET is not 0xFFFF. With the RTL patch
+applied, all twelve entries pass. The twelve entries together take 0.26 s of simulation, against the limit
+of 40 s.
+
+The model's unit tests of the ECO cover both fields, every lane, the threshold, rho above the 5 x 5 sum,
+DR11 and the other saturated elements beside a seed, and back-to-back events. Each of them fails when the
+saturation rule is removed from the model.
 
 The ECO's layout is signed off again with the same limits, and its netlist is proved equivalent to the
-patched RTL.
+patched RTL (*Neman-PU plan*, section Saturation ECO).
