@@ -237,6 +237,8 @@ $(ECO_FINAL).gds: $(STAMPS)/eco_layout.sum
 	mkdir -p $(ECO_BLOCK)/final
 	for kind in odb def v spef gds; do cp $(ECO_RESULTS)/6_final.$$kind $(ECO_FINAL).$$kind; done
 
+$(ECO_FINAL).def $(ECO_FINAL).v: $(ECO_FINAL).gds ;
+
 eco: $(ECO_FINAL).gds
 
 # metal and active fill of the GDS of $(1), in its top cell and clear of the SRAMs, then the density of
@@ -441,10 +443,12 @@ closure-paths: flow/closure_paths.tcl
 	$(call closure_paths,$(FINAL),$(BLOCK)/final/closure_paths.txt)
 	$(call closure_paths,$(ECO_FINAL),$(ECO_BLOCK)/final/closure_paths.txt)
 
-# a picture of the routed block
-picture: $(FINAL).def flow/picture.py
-	python3 flow/picture.py $(FINAL).def doc/layout.png --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-	  --lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef --width 360
+# pictures of the routed block, and of the ECO's layout with its new cells marked
+PICTURE_LEFS := --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
+picture: $(FINAL).def $(ECO_FINAL).def flow/picture.py
+	python3 flow/picture.py $(FINAL).def doc/layout.png $(PICTURE_LEFS) --width 360
+	python3 flow/picture.py $(ECO_FINAL).def doc/layout_eco.png $(PICTURE_LEFS) --width 360 \
+	  --mark '^(eco_|g_seed_[0-9]+\.u_seed_accumulator\.(seed|held)_saturated_reg)'
 
 # reference model checks
 model-test:

@@ -19,6 +19,7 @@ OTHER = (110, 110, 130)
 MACRO = (150, 150, 150)
 BACKGROUND = (20, 20, 30)
 OUTLINE = (255, 255, 255)
+MARKED = (0, 255, 255)
 
 
 def macro_sizes(lef_paths):
@@ -75,6 +76,7 @@ def main():
     parser.add_argument("png")
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--width", type=int, default=400)
+    parser.add_argument("--mark", help="cells whose names match this pattern, drawn last and enlarged")
     args = parser.parse_args()
 
     sizes = macro_sizes(args.lef)
@@ -107,6 +109,12 @@ def main():
             continue
         w, h = sizes.get(master, (2.0, 3.78))
         fill(x, y, x + w, y + h, colour_of(name))
+
+    # marked cells, three pixels wide so that single cells show
+    if args.mark:
+        for name, master, x, y, orient in cells:
+            if re.search(args.mark, name):
+                fill(x - 1 / scale, y - 1 / scale, x + 2 / scale, y + 2 / scale, MARKED)
 
     # outline
     fill(x0, y0, x1, y0 + 2 / scale, OUTLINE)
