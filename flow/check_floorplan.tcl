@@ -239,19 +239,28 @@ if {!$pin_faults} {
   pass "$signal_pins signal pins on their planned edges, all on $top_layer or below"
 }
 
-# signal wiring above the top routing layer
+# signal wiring above the top routing layer, read from the DEF's routed nets
+set high_layers [lrange $routing_layers [expr {$top_level + 1}] end]
 set high_wires 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {[lsearch $routing_layers [[$shape getTechLayer] getName]] > $top_level} {
-      incr high_wires
-      break
-    }
+set stream [open $::env(DEF)]
+set in_nets 0
+set counted 0
+while {[gets $stream line] >= 0} {
+  if {[regexp {^NETS } $line]} {
+    set in_nets 1
+    continue
+  }
+  if {[regexp {^END NETS} $line]} break
+  if {!$in_nets} continue
+  if {[regexp {^\s*-\s} $line]} {
+    set counted 0
+  }
+  if {!$counted && [llength $high_layers] && [regexp "\\m([join $high_layers |])\\M" $line]} {
+    incr high_wires
+    set counted 1
   }
 }
+close $stream
 if {$high_wires} {
   fault "$high_wires signal nets are routed above $top_layer"
 }

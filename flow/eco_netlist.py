@@ -702,7 +702,10 @@ def main():
 
     # clock leaves and scan chains for the new registers
     chain_of = scan_chains(base)
-    added_to_chain = defaultdict(int)
+    chain_length = defaultdict(int)
+    for flop, port in chain_of.items():
+        chain_length[port] += 1
+    used = set()
     leaf_sinks = {}
     stitched = []
     for name, gate in sorted(gates.items()):
@@ -716,16 +719,21 @@ def main():
         leaf = min(open_leaves, key=lambda leaf: distance(centre(base, locations, leaf), point))
         leaf_sinks[leaf] += 1
         items[name]['pins']['CLK'] = ('base', [leaf])
-        neighbours = [flop for flop in chain_of if flop in locations and distance(locations[flop], point) < 100000]
-        if not neighbours:
-            neighbours = list(chain_of)
-        neighbour = min(neighbours, key=lambda flop: (added_to_chain[chain_of[flop]],
-                                                        distance(locations[flop], point)))
-        added_to_chain[chain_of[neighbour]] += 1
+
+        # The new flip-flop goes into the shortest chain, ahead of that chain's nearest flip-flop that
+        # has not taken one yet, so the chains stay within one flip-flop of each other.
+        shortest = min(chain_length.values())
+        members = [flop for flop, port in chain_of.items()
+                   if chain_length[port] == shortest and flop in locations and flop not in used]
+        neighbour = min(members, key=lambda flop: distance(locations[flop], point))
+        used.add(neighbour)
+        chain_length[chain_of[neighbour]] += 1
         master, pins = base.instances[neighbour]
         items[name]['pins']['SCD'] = ('base', [pins['SCD']])
         items[name]['pins']['SCE'] = ('base', [pins['SCE']])
         stitched.append((neighbour, 'SCD', ('new', items[name]['pins']['Q'][1])))
+    if max(chain_length.values()) - min(chain_length.values()) > 1:
+        raise SystemExit('eco netlist: the scan chains differ by more than one flip-flop')
 
     # every connection decided, with the places of the new cells
     outputs = ('X', 'Y', 'Q')
