@@ -266,8 +266,8 @@ if {$high_wires} {
 }
 
 # scan chains
-# A flip-flop's next link is the scan input or scan output port that its Q reaches through buffers
-# and inverter pairs, which repair may have added.
+# A flip-flop's next link is the scan input or scan output port that its Q reaches through buffers,
+# inverter pairs and the delay cells of hold repair, which repair may have added.
 proc next_link {net} {
   set found {}
   set nets [list [list $net 0]]
@@ -285,7 +285,7 @@ proc next_link {net} {
       set master [[$inst getMaster] getName]
       if {[[$iterm getMTerm] getName] eq "SCD" && !$inverted} {
         lappend found [list flop $iterm]
-      } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+      } elseif {[regexp {^sg13g2_(buf|inv|dlygate4sd[0-9])_} $master]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend nets [list [$output getNet] [expr {$inverted ^ [string match *inv* $master]}]]

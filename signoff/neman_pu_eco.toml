@@ -56,8 +56,8 @@ keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
 except = ["g_seed_*.u_seed_accumulator.seed_saturated_reg", "g_seed_*.u_seed_accumulator.held_saturated_reg",
           "_35610_", "_35611_", "_35612_", "_35613_", "_35627_", "_35628_", "_35642_", "_35643_", "_35644_",
           "_35659_", "_35677_", "_35693_",
-          "u_event_store.read_data_65_reg", "rebuffer15218", "remap18358"]
-reason = "the twelve flag flip-flops join the accumulators' clock leaves; the twelve gates listed by number formed the base revision's threshold pass and drive nothing once the patch has taken over their loads, so the patch removes them; the last three were resized by the patch's setup repair and moved by at most a few sites"
+          "u_event_store.read_data_65_reg", "rebuffer15218"]
+reason = "the twelve flag flip-flops join the accumulators' clock leaves; the twelve gates listed by number formed the base revision's threshold pass and drive nothing once the patch has taken over their loads, so the patch removes them; the last two were resized by the patch's setup repair and moved by at most a few sites"
 
 [[crossing]]
 scheme = "reset"
