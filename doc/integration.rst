@@ -1,0 +1,273 @@
+Neman-PU integration notes
+==========================
+
+Neman-PU is handed to the chip as one hard block in IHP SG13G2, top cell neman_pu, 1,158.72 µm wide and
+1,855.98 µm tall, and the chip places four of them, one for each slice. The event words enter on the west
+edge, the jets leave on the east edge, and the clock enters at the south-west corner, where the chip's clock
+spine ends. Eight SRAMs stand in a stack against the north edge, and the logic fills the south region below
+them (*Neman-PU plan*, section Floorplan). The block comes in two revisions, the base and the saturation
+ECO, which share the outline, the pins and the abstract. The figures below come from run R07 for the base
+and run R08 for the ECO revision unless another run is named.
+
+Outline and pins
+----------------
+
+The die has its origin at the lower left corner, and the core is inset by 7.68 µm at the sides and 7.56 µm
+at the top and bottom. The final DEF holds 346 signal pins, each a 0.2 µm by 0.72 µm rectangle at the die
+edge, and the two supply pins.
+
+=====  =======  =====  ================================================================  ====================
+edge   layer    count  pins, in order                                                    position (µm)
+=====  =======  =====  ================================================================  ====================
+west   Metal3   260    in_valid, in_sof, in_cfg, in_ready, in_data[0] to in_data[255]    y 20.16 to 1,033.20
+east   Metal3   66     out_valid, out_last, out_data[0] to out_data[63]                  y 20.16 to 1,033.20
+south  Metal2   20     clk, rst_n, test_mode, scan_en, then scan_in[k] and scan_out[k]   x 20.16 to 1,083.84
+north  none     0      none
+=====  =======  =====  ================================================================  ====================
+
+The west pins are about 3.9 µm apart and the east pins about 15.6 µm apart, ending 20 µm below the halo of
+the SRAM stack. On the south edge clk, rst_n, test_mode and scan_en stand at x = 20.16, 39.84, 60.00 and
+80.16 µm, and scan_in[k] and scan_out[k] stand 20 µm apart at the middle of the k-th eighth of the rest of
+the edge. VDD and VSS are pins on TopMetal1, each made of 23 vertical straps 4 µm wide from about 7 µm to
+1,849 µm. The VSS straps are centred at x = 17.68 µm plus multiples of 50 µm and the VDD straps 25 µm east
+of them.
+
+Clock
+-----
+
+The clock enters on clk, a Metal2 pin on the south edge 20.16 µm from the south-west corner, in both modes.
+A trunk of sg13g2_buf_16 buffers takes it across the south region and up the strips beside the SRAM stack to
+ten taps (*Neman-PU plan*, section Clock structure). The chip balances the end of its spine against the
+figures below, which are late arrivals of the rising edge with the 5% derate on nominal extraction, with
+sg13g2_buf_4 driving clk, over 5,030 sinks including the eight SRAM clock pins.
+
+======  ================  ===============  =========  ========================
+corner  earliest arrival  insertion delay  skew       SRAM clock pins
+======  ================  ===============  =========  ========================
+slow    1.993 ns          2.123 ns         0.130 ns   2.040 ns to 2.100 ns
+fast    0.866 ns          0.922 ns         0.056 ns   0.887 ns to 0.910 ns
+======  ================  ===============  =========  ========================
+
+The specification limits insertion delay to 2.7 ns and skew to 0.6 ns at the slow corner, to match the
+other slices. Run R04 gave 2.119 ns and 0.121 ns at the slow corner. The Liberty views carry the tree as
+clock-tree paths at clk (section Views), and the ECO revision keeps the tree of the base.
+
+Port budgets
+------------
+
+The specification gives the element inputs an input delay of 3.6 ns, in_ready an output delay of 3.6 ns,
+the jet outputs an output delay of 2.85 ns and the scan ports 30% of the period, each with a minimum of 0.
+These budgets count from the mean clock arrival at the block's registers (*Neman-PU plan*, section Ports),
+which the mode constraints express with a reference pin inside the block. A chip-level timer has no such pin,
+so the hand-off SDC gives every port delay as a plain number against the clock at clk.
+
+``flow/handoff_sdc.tcl`` finds these numbers on the final database at the slow corner with the sign-off's
+maximum RC. It takes every edge-triggered register midway between its early and late arrival, macros and
+clock gates left out, and picks the one nearest the mean as the reference. An input's late delay adds the
+reference's late arrival and its early delay the early arrival, and an output's late delay takes off the early
+arrival and its early delay the late one. In run R07 the reference is u_event_store.read_data_213_reg, with
+a mean arrival of 1.9956 ns, 1.8958 ns early and 2.0954 ns late.
+
+===================================  ===================  ================  ================
+ports, mode func                     specification        maximum (ns)      minimum (ns)
+===================================  ===================  ================  ================
+in_valid, in_sof, in_cfg, in_data    input 3.6 ns         5.695             1.896
+in_ready                             output 3.6 ns        1.704             −2.095
+out_valid, out_last, out_data        output 2.85 ns       0.954             −2.095
+scan_in                              input 2.138 ns       4.234             1.896
+scan_out                             output 2.138 ns      0.243             −2.095
+===================================  ===================  ================  ================
+
+In mode shift every input has a maximum of 8.095 ns and a minimum of 1.896 ns, and every output a maximum of
+4.104 ns and a minimum of −2.095 ns. rst_n has no port delay. It is bounded by a maximum delay from the pin,
+3.564 ns in mode func and 6 ns in mode shift, with hold cut (section Reset).
+
+Output slacks taken with the hand-off SDC are lower than those of the flow by the clock reconvergence credit.
+In the flow the reference register shares the trunk with the launching register, and the timer removes the
+pessimism of the shared part. No receiver outside the block shares the tree, so the hand-off SDC gets no such
+credit. On the layout of run R04 this was 39 ps for in_ready and the out\_ ports and 121 ps to 163 ps for
+scan_out, in both modes.
+
+Power feed
+----------
+
+The block's grid has Metal1 rails, horizontal Metal5 straps and the vertical TopMetal1 straps that form its
+supply pins (*Neman-PU plan*, section Power grid). The IR figures assume that the chip feeds it from
+horizontal TopMetal2 straps, one for each net every 100 µm, with VDD at y = 25 µm plus multiples of 100 µm
+and VSS 50 µm above. Each crossing with a TopMetal1 strap of the same net is a feed point, 437 on VDD (23
+straps by 19 crossings) and 414 on VSS (23 by 18), which ``make power-sources`` writes from the routed DEF
+into ``signoff/power_sources.toml``. A chip grid with sparser or shifted straps needs a new analysis.
+
+=====  ===================  ==========================
+rail   static drop          worst point (µm)
+=====  ===================  ==========================
+VDD    0.045% (0.54 mV)     983.28, 1,091.91
+VSS    0.053% (0.64 mV)     983.28, 1,421.67
+=====  ===================  ==========================
+
+The analysis takes the activity of the sustained workload, which draws 81.1 mW at the typical corner, 34.6 mW
+of it in the SRAMs. Run R04 gave 0.05% (0.6 mV). The sign-off holds the block alone to the specification's 3%
+per rail from its feed points, and the drops of chip and block add. Where the chip holds the whole path from
+its supply to the cells to 3%, the block's 0.053% leaves about 2.95% per rail to the chip's network down to
+the TopMetal2 straps.
+
+Layers over the block
+---------------------
+
+The block draws on Metal1 to Metal5 and TopMetal1. Signals are routed on Metal2 to Metal5, the clock trunk
+and upper tree levels on Metal4 and Metal5 at twice the width and spacing, and TopMetal1 carries only the grid
+(run R07 has no signal wire on Metal1 or TopMetal1). TopMetal2 is the chip's over the whole outline. The
+abstract obstructs Metal1 to TopMetal1 apart from the pins and has nothing on TopMetal2, where the chip runs
+its straps and signals across the block. The TopVia2 cuts down to the block's TopMetal1 straps are the chip's.
+
+Fill and density
+----------------
+
+The block's GDS carries its own metal and active fill. ``flow/fill.py`` adds it to the merged layout in one
+cell, neman_pu_fill, placed once in the top cell, with its shapes on the kit's fill datatype. The fill stays
+clear of the SRAM outlines, whose layout comes from the kit, and the active fill also stays clear of the
+standard cells.
+Metal1 to Metal5 keep 0.6 µm to 1.2 µm from their own metal, more than the kit requires, to add less
+capacitance to the routing. TopMetal2 is left to the chip's fill.
+
+The fill adds no shape to the database, so its coupling is not in the extraction. Its spacing keeps
+coupling on its own layer small, and the fill of the layers above and below a wire adds to its capacitance.
+With the sign-off's slow extraction scaled up, the base's worst setup slack fell from 0.142 ns to 0.029 ns
+at 5% more capacitance on every net and to −0.084 ns at 10% (run R06). The margin left therefore covers
+about 6% on every net, against the few percent that floating fill of this spacing usually adds. This is an
+estimate, not an extraction with the fill.
+
+The table gives the density of each layer in run R07 from ``flow/density_report.py``, globally and in the
+kit's windows of 800 µm, against the kit's rules. The ECO revision's figures differ by less than 0.4 points.
+
+=========  ==========  ===================  =================  ===================
+layer      global      rule                 windows            rule in a window
+=========  ==========  ===================  =================  ===================
+Activ      37.63%      35% to 55%           35.75% to 40.64%   25% to 65%
+GatPoly    22.99%      at least 15%
+Metal1     43.05%      35% to 60%           41.77% to 44.37%   25% to 75%
+Metal2     43.67%      35% to 60%           37.70% to 46.84%   25% to 75%
+Metal3     43.87%      35% to 60%           37.48% to 45.08%   25% to 75%
+Metal4     43.62%      35% to 60%           35.06% to 49.49%   25% to 75%
+Metal5     43.93%      35% to 60%           35.03% to 49.87%   25% to 75%
+TopMetal1  39.60%      25% to 70%
+TopMetal2  0.00%       25% to 70%, chip's
+=========  ==========  ===================  =================  ===================
+
+TopMetal2 is empty in the block, so the chip's fill and straps must bring it to the kit's 25%. The
+sign-off's DRC holds the block alone to that rule, and the item stays open in ``signoff/pending``.
+
+Scan and test mode
+------------------
+
+=============  ======================  ==============================
+port           mode func               mode shift
+=============  ======================  ==============================
+clk            clk_core, 7.128 ns      scan_clk, 20 ns
+test_mode      0                       1
+scan_en        0                       1
+rst_n          functional reset        held high
+scan_in[7:0]   budget 2.138 ns         budget 6 ns
+scan_out[7:0]  budget 2.138 ns         budget 6 ns
+=============  ======================  ==============================
+
+Mode shift clocks the same clk pin as scan_clk at 20 ns (50 MHz), and there is no separate test clock. The
+eight chains run from scan_in[k] to scan_out[k], balanced to within one flip-flop at about 628 a chain,
+and a load takes about 12.6 µs. The two reset synchronizer flip-flops are kept off the chains, and with
+scan_en high every clock gate is open. The chains are stitched after global placement, which is why the RTL
+ties scan_out low, and the scan shift simulation checks every chain on the final netlist.
+
+Reset
+-----
+
+rst_n is asynchronous and active low. It asserts the internal reset at once, and the synchronizer releases
+it at the second rising edge of clk after rst_n rises. in_ready rises at the third edge and is low while
+the reset is asserted, so no transfer is accepted in reset (*Neman-PU interface*, section Reset and modes).
+In mode func rst_n reaches only the two synchronizer flip-flops, and its path is bounded to half the period
+(3.564 ns) from the pin. With test_mode high, rst_n drives the internal reset directly and must be held high
+while the chains shift. When test_mode falls, the internal reset is asserted and released two edges later,
+so leaving test mode starts the block from reset.
+
+Saturation ECO revision
+-----------------------
+
+The ECO revision adds saturation handling (*Neman-PU plan*, section Saturation ECO). A jet whose seed
+element has EM or hadronic ET at 255 reports ET 0xFFFF, unsubtracted, and passes the threshold. No port is
+added, removed or moved, and the beat timing is that of the base. Only out_data shows the change, with 0xFFFF
+in such a jet's ET field and with jets that the threshold would have dropped, still at most ceil(SEEDS / 2)
+jet beats an event.
+
+Macros, clock tree, power grid, pins and outline are frozen, and the abstract LEFs of the two revisions are
+identical byte for byte. In run R08 the patch on the routed base added 270 cells: 12 sg13g2_sdfrbp_1 flag
+flip-flops and 258 gates, among them 16 sg13g2_buf_4 that drive the flags to the accumulators and 10
+fan-out buffers. Setup repair resized 5 base cells, 2 of which moved by a few sites, and the patch removed
+the 12 gates of the base's threshold pass that it left without loads. The flag flip-flops join the
+accumulators' clock leaves, which then carry up to 8 sinks, and the scan chains, which grow to 629
+flip-flops each.
+
+============================================  ===================================  ====================================
+slow corner                                   base, run R07                        ECO, run R08
+============================================  ===================================  ====================================
+reference register of the hand-off SDC        u_event_store.read_data_213_reg      u_density_unit.live_count_0_17_2_reg
+mean register arrival                         1.9956 ns                            1.9969 ns
+maximum input delay of in_data                5.695 ns                             5.697 ns
+maximum output delay of out_data              0.954 ns                             0.953 ns
+clock latency of the Liberty, early and late  1.787 ns, 2.101 ns                   1.789 ns, 2.124 ns
+insertion delay and skew, clock report        2.123 ns, 0.130 ns                   2.124 ns, 0.128 ns
+============================================  ===================================  ====================================
+
+Views
+-----
+
+``make views`` writes the views of both revisions, in ``build/neman_pu/views`` and ``build/neman_pu/eco/views``.
+
+===============================  ========================================================================
+file                             contents
+===============================  ========================================================================
+neman_pu.gds                     layout with the kit's cells and the SRAM layout merged
+neman_pu.lef                     abstract, with pins, supply straps, antenna data and obstructions
+neman_pu.slow.lib (typ, fast)    timing models neman_pu_slow, neman_pu_typ and neman_pu_fast of mode func
+neman_pu.v                       final netlist
+neman_pu.slow.spef (typ, fast)   parasitics, the capacitance unit carrying the corner's factor
+neman_pu.func.sdc (shift)        hand-off constraints of each mode with plain port delays
+===============================  ========================================================================
+
+Each corner is written in a timer session with only that corner's libraries loaded: slow (1.08 V, 125 C),
+typical (1.2 V, 25 C) and fast (1.32 V, −40 C, SRAM view at −55 C). The wires are extracted with the kit's
+nominal rules, and the SPEF's capacitance unit is rewritten to the sign-off's RC of the corner, 1.12 PF for
+maximum RC at the slow corner, 1 PF at the typical and 0.88 PF for minimum RC at the fast corner. The timing
+model is written from the hand-off SDC of mode func with a propagated clock and without the port drivers,
+and the abstract in the typical session. The Liberty gives delays without derates, which the chip's timer
+applies to the block's arcs as to any cell, and checks with the block's derates counted. Clock uncertainty and
+the port drivers are left to the chip, so the clock-tree paths start at the pin with an ideal transition.
+
+``make view-check`` holds the views to the layout. It compares the abstract's size, the shapes of every pin
+and the cover of every wiring layer with the DEF. For each corner it times the block in a session of its own
+on that corner's SPEF and compares the Liberty's setup and hold at every input, its late and early clock to
+output at every output, and its clock latency, within 5 ps. In runs R07 and R08 both revisions passed, with
+348 pins matched and 1,371 figures compared at each corner. The table gives the largest difference of the base
+revision's views from the block in each class.
+
+======  ===========  ===========  ===============  ================  ========================
+corner  setup        hold         output, late     output, early     clock latency (block)
+======  ===========  ===========  ===============  ================  ========================
+slow    +0.01 ps     +0.01 ps     +1.50 ps         −2.14 ps          1.787 ns, 2.101 ns
+typ     +0.01 ps     +0.01 ps     +1.15 ps         −1.65 ps          1.119 ns, 1.312 ns
+fast    −0.01 ps     +0.01 ps     +0.90 ps         −1.01 ps          0.746 ns, 0.886 ns
+======  ===========  ===========  ===============  ================  ========================
+
+What was not checked
+--------------------
+
+- The views are compared with the timer that wrote them, not with the sign-off's timer, so a fault shared by
+  its model writer and its analysis would pass.
+- There is no Liberty view of mode shift. The chip times shift from the shift SDC with the netlist and SPEF.
+- The port delays of the hand-off SDC are slow-corner figures. With a clock arrival of 2.03 ns at the slow
+  corner and 0.89 ns at the fast corner (sign-off), they are about 1 ns off at the fast corner, optimistic for
+  input hold and output setup. The fast Liberty view, whose arcs carry the fast tree, serves there.
+- The Liberty gives rst_n a setup arc against clk, because a timing model cannot carry a maximum delay, and
+  the check times the block the same way. The bound of the hand-off SDC applies at the chip.
+- The clock reconvergence difference of the output slacks was measured on run R04, not on the final runs.
+- The SPEF, and the Liberty views made from it, leave out the fill, whose coupling was estimated and not
+  extracted (section Fill and density).
+- The static drop rests on the assumed TopMetal2 straps, and dynamic drop was not analysed.
