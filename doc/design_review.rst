@@ -45,7 +45,7 @@ the review of a change to the broadcast stage, and DR14 and DR15 from a second r
      - Flags are formed at the broadcast stage, the flag is ORed into the threshold pass, and the full-scale
        select acts on the two fields of a beat after the jet-list select. As built, the flags come from the read
        registers beside the band-sum adders, and the estimate is about 232 cells at SEEDS = 6.
-     - Run R07: 272 cells added (248 gates, 12 fan-out buffers and 12 flip-flops) and 3 moved, against the
+     - Run R08: 270 cells added (248 gates, 10 fan-out buffers and 12 flip-flops) and 2 moved, against the
        limit of 300, from the sign-off's frozen figures. Synthesis maps the flags and the picks with
        two-input cells (about 275 gates), so the ECO script places its own four-input and 4-to-1 gates there
        (*Neman-PU plan*, section Saturation ECO).
@@ -66,7 +66,7 @@ the review of a change to the broadcast stage, and DR14 and DR15 from a second r
      - medium
      - The ECO flip-flops sit with the accumulators, whose clock runs at edges 27 to 47 and whose leaves are
        built with at most 6 sinks.
-     - Run R07: the ECO's clock report (at most 8 sinks on an accumulator leaf, skew within its limit) and
+     - Run R08: the ECO's clock report (at most 8 sinks on an accumulator leaf, skew within its limit) and
        the patched bench, whose back-to-back events set flags at edges 28 to 43.
    * - DR6
      - S(6, *c*) contains every element of S(7, *c*). With a same-column tie going to the lower row, a single
@@ -104,7 +104,7 @@ the review of a change to the broadcast stage, and DR14 and DR15 from a second r
      - low
      - The estimate is 710,000 µm² (6,500 x 68.95 µm² and 26,000 x 10 µm²), which gives a core of about
        1.16 mm by 1.85 mm at 52%. The outline is fixed from the measured area at RTL freeze.
-     - Runs R04 to R07, placed at 0.519 against 52% (*Neman-PU plan*, section Core size).
+     - Runs R04 to R08, at 0.519 at the floorplan against 52% (*Neman-PU plan*, section Core size).
    * - DR11
      - EM ET 255 at row 3, column 10 and ET 5 at row 3, column 9, with nothing else, give six equal 3 x 3
        sums of 260. The tie rules put the seed at row 2, column 9, whose element is empty, so with the

@@ -1031,7 +1031,7 @@ report and GDS as the variant eco.
    :header-rows: 1
    :widths: 80 20
 
-   * - part, as built in run R07
+   * - part, as built in run R08
      - cells
    * - lane flags with their buffers (16 x 6)
      - 96
@@ -1044,15 +1044,16 @@ report and GDS as the variant eco.
    * - ET bits of the beat words and their flag selects
      - 56
    * - fan-out buffers
-     - 12
+     - 10
    * - flip-flops
      - 12
    * - added
-     - 272
+     - 270
 
-Setup repair resized five base cells, three of which moved by a few sites, and 12 gates of the base's
-threshold pass drive nothing after the patch and are removed. Added and moved cells come to 275 against
-the limit of 300.
+Setup repair resized five base cells, two of which moved by a few sites, and 12 gates of the base's
+threshold pass drive nothing after the patch and are removed. Added and moved cells come to 272 against
+the limit of 300. The new flip-flops go into the shortest scan chains, one ahead of each chosen neighbour,
+which leaves every chain at 629 flip-flops.
 
 The ECO is a script on the routed database of the base revision, with the RTL change as a patch. The result
 is proved equivalent to the patched RTL and signed off again with the same limits. The patched bench adds
