@@ -4,3 +4,7 @@ R02,1a0e8ed,8,placement,40709,+0.360,0,not run,"34 edges, none in channels (manu
 R03,636544f,6,placement,37359,+0.557,0,not run,not run,not run,1157.28 x 1852.20
 R04,08fa32f,6,"GDS, SIGNOFF PASS",37437,+0.265,0,+0.097 (fast),"0 in channels, 1 gcell in logic","0 (router and KLayout main rules)",1158.72 x 1855.98
 R05,7708c66,6,"GDS, SIGNOFF PASS, layout identical to R04",37437,+0.265,0,+0.097 (fast),"0 in channels, 1 gcell in logic","0 (router and KLayout main rules)",1158.72 x 1855.98
+R06,d312340,6,"GDS, SIGNOFF PASS (main rules), repair margins from measured estimate error; ECO SIGNOFF PASS on the same base (main rules)",37437,+0.141,0,+0.116 (fast),"0 in channels, 1 gcell in logic","0 (router and KLayout main rules)",1158.72 x 1855.98
+R07 base,e611f3d,6,"GDS with fill, SIGNOFF OPEN (TopMetal2 density only), main and extra rules and density",37437,+0.141,0,+0.116 (fast),"0 in channels, 1 gcell in logic","0 main, 0 extra, 1 density (TM2.c)",1158.72 x 1855.98
+R07 ECO,e611f3d,6,"GDS with fill, SIGNOFF OPEN (TopMetal2 density only); own checks failed: 9 new flip-flops off the chains, floorplan check stopped on the routed DEF",37651 (+272 cells in layout),+0.143,0,+0.116 (fast),"0 in channels","0 main, 0 extra, 1 density (TM2.c)",1158.72 x 1855.98
+R08 ECO,ce663a2,6,"GDS with fill, SIGNOFF OPEN (TopMetal2 density only), main and extra rules and density; own checks pass",37651 (+270 cells in layout),+0.099,0,+0.091 (fast),"0 in channels","0 main, 0 extra, 1 density (TM2.c)",1158.72 x 1855.98
