@@ -28,7 +28,6 @@ reason = "flip-flops become scan flip-flops after the floorplan and are stitched
 
 [decks]
 extra_rules = true
-density = true
 
 # outline fixed at RTL freeze from the frozen netlist's area at 52%
 [[goal]]

@@ -28,7 +28,6 @@ reason = "flip-flops become scan flip-flops after the floorplan and are stitched
 
 [decks]
 extra_rules = true
-density = true
 
 # the base layout's outline
 [[goal]]
