@@ -377,22 +377,30 @@ power-sources: $(FINAL).def flow/power_sources.py
 	python3 flow/power_sources.py $(FINAL).def signoff/power_sources.toml
 	git diff --stat -- signoff/power_sources.toml
 
-# hand-off views of the final database $(1), given without its extension, in the folder $(2): each
-# mode's constraints with plain port delays, then the timing views of each corner, each in a
-# session of its own, and the abstract
+# hand-off views of the final database $(1), given without its extension, in the folder $(2): the
+# parasitics of each corner, then each mode's constraints with plain port delays and its timing view
+# at each corner, each in a session of its own, and the abstract
 RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+VIEW_CORNERS := func:slow func:typ func:fast shift:slow shift:fast
 define write_views
 	rm -rf $(2) && mkdir -p $(2)
-	for mode in func shift; do \
-	  STAGE=$(abspath $(1)) SDC=$(CURDIR)/constraints/$$mode.sdc OUT=$(abspath $(2))/$(TOP).$$mode.sdc \
-	    RCX_RULES=$(RCX_RULES) PLATFORM_DIR=$(PLATFORM_DIR) \
-	    $(ROUTER) flow/handoff_sdc.tcl > $(2)/$$mode.log 2>&1 || { tail -n 20 $(2)/$$mode.log; exit 1; }; \
-	  grep -h "^handoff:" $(2)/$$mode.log; \
-	done
 	for corner in slow typ fast; do \
-	  STAGE=$(abspath $(1)) CORNER=$$corner OUT=$(abspath $(2))/$(TOP) SDC=$(abspath $(2))/$(TOP).func.sdc \
-	    RCX_RULES=$(RCX_RULES) PLATFORM_DIR=$(PLATFORM_DIR) \
-	    $(ROUTER) flow/views.tcl > $(2)/$$corner.log 2>&1 || { tail -n 20 $(2)/$$corner.log; exit 1; }; \
+	  STAGE=$(abspath $(1)) CORNER=$$corner SPEF=$(abspath $(2))/$(TOP).$$corner.spef RCX_RULES=$(RCX_RULES) \
+	    PLATFORM_DIR=$(PLATFORM_DIR) $(ROUTER) flow/extract.tcl > $(2)/extract.$$corner.log 2>&1 \
+	    || { tail -n 20 $(2)/extract.$$corner.log; exit 1; }; \
+	done
+	for view in $(VIEW_CORNERS); do \
+	  mode=$${view%:*}; corner=$${view#*:}; \
+	  STAGE=$(abspath $(1)) CORNER=$$corner SPEF=$(abspath $(2))/$(TOP).$$corner.spef \
+	    SDC=$(CURDIR)/constraints/$$mode.sdc OUT=$(abspath $(2))/$(TOP).$$mode.$$corner.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(ROUTER) flow/handoff_sdc.tcl > $(2)/sdc.$$mode.$$corner.log 2>&1 \
+	    || { tail -n 20 $(2)/sdc.$$mode.$$corner.log; exit 1; }; \
+	  grep -h "^handoff:" $(2)/sdc.$$mode.$$corner.log; \
+	  lef=$$([ $$view = func:typ ] && echo LEF=$(abspath $(2))/$(TOP).lef); \
+	  env STAGE=$(abspath $(1)) CORNER=$$corner MODE=$$mode SPEF=$(abspath $(2))/$(TOP).$$corner.spef \
+	    SDC=$(abspath $(2))/$(TOP).$$mode.$$corner.sdc OUT=$(abspath $(2))/$(TOP) PLATFORM_DIR=$(PLATFORM_DIR) $$lef \
+	    $(ROUTER) flow/views.tcl > $(2)/view.$$mode.$$corner.log 2>&1 \
+	    || { tail -n 20 $(2)/view.$$mode.$$corner.log; exit 1; }; \
 	done
 	cp $(1)_filled.gds $(2)/$(TOP).gds
 	cp $(1).v $(2)/
@@ -403,10 +411,11 @@ endef
 # corner's Liberty against the block's own timing on that corner's parasitics
 define check_views
 	ROUTER="$(ROUTER)" python3 flow/view_check.py --views $(2)/$(TOP) --stage $(abspath $(1)) --def $(1).def \
-	  --sdc $(2)/$(TOP).func.sdc --platform $(PLATFORM_DIR)
+	  --constraints constraints --platform $(PLATFORM_DIR) --jobs $(VIEW_CHECK_JOBS) $(VIEW_CORNERS)
 endef
+VIEW_CHECK_JOBS := 4
 
-VIEW_INPUTS := flow/views.tcl flow/handoff_sdc.tcl constraints/func.sdc constraints/shift.sdc
+VIEW_INPUTS := flow/corners.tcl flow/extract.tcl flow/views.tcl flow/handoff_sdc.tcl constraints/func.sdc constraints/shift.sdc
 views: $(FINAL)_filled.gds $(ECO_FINAL)_filled.gds $(VIEW_INPUTS)
 	$(call write_views,$(FINAL),$(BLOCK)/views)
 	$(call write_views,$(ECO_FINAL),$(ECO_BLOCK)/views)

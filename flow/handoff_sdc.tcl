@@ -1,28 +1,11 @@
-set platform $::env(PLATFORM_DIR)
+source [file dirname [info script]]/corners.tcl
+set corner $::env(CORNER)
 set out $::env(OUT)
 
-read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $platform/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
+# one corner a session, on the sign-off's RC of that corner
+read_corner $corner
 read_db $::env(STAGE).odb
-
-# wires at maximum RC, as sign-off takes them at the slow corner
-# The rules hold a nominal model only. Sign-off scales its capacitance by 1.12 and keeps its
-# resistance, so the SPEF's capacitance unit is rewritten to carry the factor.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $out.spef
-write_spef $spef
-set file [open $spef]
-set text [read $file]
-close $file
-if {[regsub {\*C_UNIT 1 PF} $text {*C_UNIT 1.12 PF} text] != 1} {
-  error "no capacitance unit of 1 PF in $spef"
-}
-set file [open $spef w]
-puts -nonewline $file $text
-close $file
-read_spef $spef
-file delete $spef
+read_spef $::env(SPEF)
 
 # flow constraints after the tree, as the timer holds them
 set ::clock_tree_built 1
@@ -81,10 +64,11 @@ foreach line $lines {
 }
 if {!$counted} { error "no port delay of $::env(SDC) counts from a register" }
 
+set wires [dict get {slow {maximum RC} typ {nominal RC} fast {minimum RC}} $corner]
 set note [format "# port delays count from %s at %s, the register nearest the mean arrival (%.4f of %d),\
-%.4f early and %.4f late (slow corner, maximum RC)" $clock_name $reference $mean [llength $sinks] $early $late]
+%.4f early and %.4f late (%s corner, %s)" $clock_name $reference $mean [llength $sinks] $early $late $corner $wires]
 set first [lsearch -not -regexp $plain {^#}]
 set file [open $out w]
 puts $file [join [linsert $plain $first $note] "\n"]
 close $file
-puts "handoff: $clock_name reference $reference mean [format %.4f $mean] early [format %.4f $early] late [format %.4f $late]"
+puts "handoff: $corner $clock_name reference $reference mean [format %.4f $mean] early [format %.4f $early] late [format %.4f $late]"

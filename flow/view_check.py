@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import bisect
+import concurrent.futures
 import os
 import re
 import shlex
@@ -19,8 +20,10 @@ CAPACITANCE = {"slow": 1.12, "typ": 1.0, "fast": 0.88}
 # The views give times to 10 fs and the check reads constraint tables at their first points. A
 # clock-to-output delay is read at the port load between the first two load points, where the
 # delay curve bends by less than 1 ps, so 5 ps leaves margin without hiding a wrong corner or an
-# ideal clock (each moves these figures by 100 ps or more).
+# ideal clock (each moves these figures by 100 ps or more). A port delay taken from another corner
+# moves a port's slack by the difference of the clock's arrival, 0.4 ns or more.
 TOLERANCE_NS = 0.005
+CONSTRAINTS = "constraints"
 
 
 class CheckError(Exception):
@@ -435,6 +438,29 @@ close $file
 """
 
 
+# Worst setup and hold slack at every port, from the mode's own constraints, whose port delays
+# count from a register inside the block, and from the hand-off constraints. The flow's slacks are
+# taken with and without the credit of the clock path that the reference shares with the block's
+# registers, which no timer outside the block can give.
+PORTS = """\
+foreach library {{{libraries}}} {{ read_liberty {platform}/lib/$library.lib }}
+read_db {stage}.odb
+read_spef {spef}
+set ::clock_tree_built 1
+read_sdc {sdc}
+set_propagated_clock [all_clocks]
+set file [open {result} w]
+foreach credit {{1 0}} {{
+  set sta_crpr_enabled $credit
+  foreach port [concat [all_inputs] [all_outputs]] {{
+    puts $file "slack $credit [get_full_name $port] [get_property $port slack_max] [get_property $port slack_min]"
+  }}
+}}
+puts $file end
+close $file
+"""
+
+
 def handoff_constraints(path):
     constraints = {"setup": 0.0, "hold": 0.0, "early": 1.0, "late": 1.0, "loads": {}, "delayed": set(), "kept": []}
     for line in read_text(path).splitlines():
@@ -464,20 +490,10 @@ def handoff_constraints(path):
     return constraints
 
 
-def block_timing(corner, views, stage, platform, constraints, clocked, work):
+def run_timer(name, script_text, result, views, corner, stage, work):
     router = shlex.split(os.environ.get("ROUTER", ""))
     if not router:
         raise CheckError("ROUTER names no timer command")
-    sdc = os.path.join(work, f"{corner}.sdc")
-    with open(sdc, "w") as file:
-        file.write("\n".join(constraints["kept"]) + "\n")
-    result = os.path.join(work, f"{corner}.txt")
-    if os.path.exists(result):
-        os.remove(result)
-    script = os.path.join(work, f"{corner}.tcl")
-    with open(script, "w") as file:
-        file.write(TIMER.format(libraries=" ".join(LIBRARIES[corner]), platform=platform, stage=stage,
-                                spef=f"{views}.{corner}.spef", sdc=sdc, clocked=" ".join(clocked), result=result))
     for path in (f"{stage}.odb", f"{views}.{corner}.spef"):
         if not os.path.exists(path):
             raise CheckError(f"missing {path}")
@@ -485,17 +501,32 @@ def block_timing(corner, views, stage, platform, constraints, clocked, work):
         unit = next((line.split()[1] for line in file if line.startswith("*C_UNIT")), None)
     if unit is None or float(unit) != CAPACITANCE[corner]:
         raise CheckError(f"{corner}: the SPEF's capacitance unit is {unit} PF, not {CAPACITANCE[corner]} PF")
-    log = os.path.join(work, f"{corner}.log")
+    if os.path.exists(result):
+        os.remove(result)
+    script = os.path.join(work, f"{name}.tcl")
+    with open(script, "w") as file:
+        file.write(script_text)
+    log = os.path.join(work, f"{name}.log")
     with open(log, "w") as output:
         try:
             run = subprocess.run(router + [script], stdout=output, stderr=subprocess.STDOUT, timeout=1800)
         except subprocess.TimeoutExpired:
-            raise CheckError(f"{corner}: the timer ran out of time")
+            raise CheckError(f"{name}: the timer ran out of time")
     lines = read_text(result).splitlines() if os.path.exists(result) else []
     if run.returncode != 0 or not lines or lines[-1] != "end":
-        raise CheckError(f"{corner}: the timer failed (exit {run.returncode}), see {log}")
+        raise CheckError(f"{name}: the timer failed (exit {run.returncode}), see {log}")
+    return lines[:-1]
+
+
+def block_timing(name, corner, views, stage, platform, constraints, clocked, work):
+    sdc = os.path.join(work, f"{name}.sdc")
+    with open(sdc, "w") as file:
+        file.write("\n".join(constraints["kept"]) + "\n")
+    result = os.path.join(work, f"{name}.txt")
+    script = TIMER.format(libraries=" ".join(LIBRARIES[corner]), platform=platform, stage=stage,
+                          spef=f"{views}.{corner}.spef", sdc=sdc, clocked=" ".join(clocked), result=result)
     timing = {"input": {}, "output": {}, "clock": {}}
-    for line in lines[:-1]:
+    for line in run_timer(name, script, result, views, corner, stage, work):
         words = line.split()
         if words[0] == "period":
             timing["period"] = float(words[1])
@@ -504,54 +535,79 @@ def block_timing(corner, views, stage, platform, constraints, clocked, work):
         elif words[0] in timing:
             timing[words[0]][words[1]] = [None if "INF" in word else float(word) for word in words[2:]]
         else:
-            raise CheckError(f"{corner}: cannot read the timer's line '{line}'")
+            raise CheckError(f"{name}: cannot read the timer's line '{line}'")
     return timing
+
+
+def port_slacks(name, sdc, corner, views, stage, platform, work):
+    result = os.path.join(work, f"{name}.txt")
+    script = PORTS.format(libraries=" ".join(LIBRARIES[corner]), platform=platform, stage=stage,
+                          spef=f"{views}.{corner}.spef", sdc=os.path.abspath(sdc), result=result)
+    slacks = {True: {}, False: {}}
+    for line in run_timer(name, script, result, views, corner, stage, work):
+        words = line.split()
+        if len(words) != 5 or words[0] != "slack" or words[1] not in ("0", "1"):
+            raise CheckError(f"{name}: cannot read the timer's line '{line}'")
+        try:
+            values = [None if "INF" in word else float(word) for word in words[3:]]
+        except ValueError:
+            raise CheckError(f"{name}: cannot read the timer's line '{line}'")
+        slacks[words[1] == "1"][words[2]] = values
+    return slacks
 
 
 def constraint_arcs(pin, kinds):
     return [arc for arc in pin.find("timing") if arc.attributes.get("timing_type") in kinds]
 
 
-def check_corner(corner, views, stage, platform, constraints, work, failures):
-    lib_path = f"{views}.{corner}.lib"
-    if not os.path.exists(lib_path):
-        raise CheckError(f"missing view {lib_path}")
+def check_view(mode, corner, views, stage, platform, work):
+    lines, failures = [], []
+    name = f"{mode}.{corner}"
+    sdc_path = f"{views}.{name}.sdc"
+    lib_path = f"{views}.{name}.lib"
+    for path in (sdc_path, lib_path):
+        if not os.path.exists(path):
+            raise CheckError(f"{name}: missing view {path}")
+    constraints = handoff_constraints(sdc_path)
     templates, pins = liberty_view(lib_path, os.path.basename(views))
 
     # An input bounded only by set_max_delay gets a clock-relative arc in the view, which cannot hold
     # that bound, so the block times such an input from the clock's edge too.
-    clocked = sorted(name for name, pin in pins.items()
-                     if pin.attributes.get("direction") == "input" and name not in constraints["delayed"]
+    clocked = sorted(pin_name for pin_name, pin in pins.items()
+                     if pin.attributes.get("direction") == "input" and pin_name not in constraints["delayed"]
                      and constraint_arcs(pin, {"setup_rising", "recovery_rising"}))
-    timing = block_timing(corner, views, stage, platform, constraints, clocked, work)
+    timing = block_timing(f"{name}.model", corner, views, stage, platform, constraints, clocked, work)
     period = timing["period"]
     clock_slews = next(iter(timing["clock"].values()), [0.0, 0.0])
     ports = set(timing["input"]) | set(timing["output"])
-    for name in sorted(ports ^ set(pins)):
-        failures.append(f"{corner}: pin {name} is {'missing from the view' if name in ports else 'not a port'}")
+    for port in sorted(ports ^ set(pins)):
+        failures.append(f"{name}: pin {port} is {'missing from the view' if port in ports else 'not a port'}")
     worst = {}
     compared = 0
 
-    def compare(kind, name, edge, view, block):
+    def compare(kind, where, edge, view, block, tolerance=TOLERANCE_NS):
         nonlocal compared
         compared += 1
         difference = view - block
         if kind not in worst or abs(difference) > abs(worst[kind][0]):
-            worst[kind] = (difference, f"{name} {edge}", view, block)
-        if abs(difference) > TOLERANCE_NS:
-            failures.append(f"{corner}: {kind} of {name} ({edge}) is {view:.4f} in the view, "
+            worst[kind] = (difference, f"{where} {edge}", view, block)
+        if abs(difference) > tolerance and kind.startswith("port"):
+            failures.append(f"{name}: {kind} slack of {where} is {view:.4f} with the hand-off constraints, "
+                            f"{block:.4f} with the mode's own")
+        elif abs(difference) > tolerance:
+            failures.append(f"{name}: {kind} of {where} ({edge}) is {view:.4f} in the view, "
                             f"{block:.4f} in the block")
 
-    for name, values in sorted(timing["input"].items()):
-        if name in timing["clock"] or name not in pins:
+    for port, values in sorted(timing["input"].items()):
+        if port in timing["clock"] or port not in pins:
             continue
         required = {"setup": values[0:2], "hold": values[2:4]}
         slews = values[4:6]
         checks = (("setup", {"setup_rising", "recovery_rising"}), ("hold", {"hold_rising", "removal_rising"}))
         for kind, types in checks:
-            arcs = constraint_arcs(pins[name], types)
+            arcs = constraint_arcs(pins[port], types)
             if len(arcs) > 1:
-                failures.append(f"{corner}: {name} has {len(arcs)} {kind} arcs")
+                failures.append(f"{name}: {port} has {len(arcs)} {kind} arcs")
                 continue
             for number, edge in enumerate(("rise", "fall")):
                 block = required[kind][number]
@@ -559,7 +615,7 @@ def check_corner(corner, views, stage, platform, constraints, work, failures):
                 if block is None and not table:
                     continue
                 if block is None or not table:
-                    failures.append(f"{corner}: {kind} of {name} ({edge}) is "
+                    failures.append(f"{name}: {kind} of {port} ({edge}) is "
                                     f"{'only in the view' if table else 'missing from the view'}")
                     continue
                 point = {"related_pin_transition": clock_slews[0],
@@ -570,20 +626,20 @@ def check_corner(corner, views, stage, platform, constraints, work, failures):
                     block = period - block - constraints["setup"]
                 else:
                     block = block - constraints["hold"]
-                compare(kind, name, edge, lookup(table[0], templates, point, lib_path), block)
+                compare(kind, port, edge, lookup(table[0], templates, point, lib_path), block)
 
     # The views give delays without the derates, which the chip's timer applies to the block's arcs as
     # to any cell, and their checks with the derates already counted. Early arcs carry an sdf_cond.
-    for name, values in sorted(timing["output"].items()):
-        if name not in pins:
+    for port, values in sorted(timing["output"].items()):
+        if port not in pins:
             continue
-        arcs = constraint_arcs(pins[name], {"rising_edge"})
+        arcs = constraint_arcs(pins[port], {"rising_edge"})
         late = [arc for arc in arcs if "sdf_cond" not in arc.attributes]
         early = [arc for arc in arcs if "sdf_cond" in arc.attributes]
         if len(late) != 1 or len(early) != 1:
-            failures.append(f"{corner}: {name} has {len(late)} late and {len(early)} early clock-to-output arcs")
+            failures.append(f"{name}: {port} has {len(late)} late and {len(early)} early clock-to-output arcs")
             continue
-        load = constraints["loads"].get(name, 0.0) + float(pins[name].attributes.get("capacitance", 0))
+        load = constraints["loads"].get(port, 0.0) + float(pins[port].attributes.get("capacitance", 0))
         point = {"input_net_transition": clock_slews[0], "related_pin_transition": clock_slews[0],
                  "total_output_net_capacitance": load}
         sides = (("late", late[0], constraints["late"], 0), ("early", early[0], constraints["early"], 2))
@@ -592,10 +648,10 @@ def check_corner(corner, views, stage, platform, constraints, work, failures):
                 block = values[offset + number]
                 table = arc.find(f"cell_{edge}")
                 if block is None or not table:
-                    failures.append(f"{corner}: clock-to-output of {name} ({edge}, {side}) is missing")
+                    failures.append(f"{name}: clock-to-output of {port} ({edge}, {side}) is missing")
                     continue
                 view = derate * lookup(table[0], templates, point, lib_path)
-                compare(f"output {side}", name, edge, view, block)
+                compare(f"output {side}", port, edge, view, block)
 
     # clock latency at the registers
     clock = next(iter(timing["clock"]), None)
@@ -605,45 +661,88 @@ def check_corner(corner, views, stage, platform, constraints, work, failures):
         arcs = constraint_arcs(pins[clock], {kind}) if clock in pins else []
         table = arcs[0].find("cell_rise") if arcs else []
         if not table:
-            failures.append(f"{corner}: the view has no {kind} at {clock}")
+            failures.append(f"{name}: the view has no {kind} at {clock}")
             continue
         point = {"related_pin_transition": clock_slews[0], "input_net_transition": clock_slews[0]}
         compare(f"latency {side}", clock, "rise", derate * lookup(table[0], templates, point, lib_path), block)
 
+    # port delays of the hand-off constraints against the mode's own, at this corner
+    flow = port_slacks(f"{name}.flow", os.path.join(CONSTRAINTS, f"{mode}.sdc"), corner, views, stage, platform, work)
+    handoff = port_slacks(f"{name}.handoff", sdc_path, corner, views, stage, platform, work)
+    credit = {}
+    for port in sorted(set(flow[False]) | set(handoff[False])):
+        if port in timing["clock"]:
+            continue
+        if port not in flow[False] or port not in handoff[False]:
+            failures.append(f"{name}: port {port} is timed in only one of the two constraint sets")
+            continue
+        for number, side in enumerate(("setup", "hold")):
+            own, plain, shared = flow[False][port][number], handoff[False][port][number], flow[True][port][number]
+            if own is None and plain is None:
+                continue
+            if own is None or plain is None:
+                failures.append(f"{name}: {side} of port {port} is timed in only one of the two constraint sets")
+                continue
+            compare(f"port {side}", port, "slack", plain, own)
+            if shared is not None:
+                group = re.sub(r"\[\d+\]$", "", port)
+                low, high = credit.get((side, group), (shared - own, shared - own))
+                credit[(side, group)] = (min(low, shared - own), max(high, shared - own))
+
     timed = f", {' '.join(clocked)} timed from the clock" if clocked else ""
-    print(f"{corner}: {compared} figures compared{timed}")
-    for kind in ("setup", "hold", "output late", "output early", "latency early", "latency late"):
+    lines.append(f"{name}: {compared} figures compared{timed}")
+    for kind in ("setup", "hold", "output late", "output early", "latency early", "latency late",
+                 "port setup", "port hold"):
         if kind in worst:
             difference, where, view, block = worst[kind]
-            print(f"  {kind:<13} worst {difference * 1000:+8.2f} ps at {where:<18} "
-                  f"view {view:8.4f} block {block:8.4f}")
+            lines.append(f"  {kind:<13} worst {difference * 1000:+8.2f} ps at {where:<18} "
+                         f"view {view:8.4f} block {block:8.4f}")
+    for side in ("setup", "hold"):
+        found = [(group, low, high) for (kind, group), (low, high) in sorted(credit.items())
+                 if kind == side and high > 0.0005]
+        if found:
+            lines.append(f"  credit        {side} slack of the mode's own constraints over the hand-off's: " +
+                         ", ".join(f"{group} {low * 1000:.1f}" + (f" to {high * 1000:.1f}" if high - low > 0.0005 else "")
+                                   for group, low, high in found) + " ps")
+    return lines, failures
 
 
 def main():
+    global CONSTRAINTS
     parser = argparse.ArgumentParser(description="Holds the hand-off views to the routed block.")
     parser.add_argument("--views", required=True, help="views' path and top name, without the extension")
     parser.add_argument("--stage", required=True, help="final database without the extension")
     parser.add_argument("--def", dest="def_path", required=True)
-    parser.add_argument("--sdc", required=True, help="hand-off SDC of the mode that the views were written in")
+    parser.add_argument("--constraints", required=True, help="folder of the modes' own constraints")
     parser.add_argument("--platform", required=True)
-    parser.add_argument("--corners", nargs="+", default=["slow", "typ", "fast"])
+    parser.add_argument("--jobs", type=int, default=1)
     parser.add_argument("--work", help="folder for the timer's scripts and logs; default check/ beside the views")
+    parser.add_argument("view", nargs="+", help="MODE:CORNER of each timing view")
     arguments = parser.parse_args()
+    CONSTRAINTS = os.path.abspath(arguments.constraints)
     views = os.path.abspath(arguments.views)
-    work = arguments.work or os.path.join(os.path.dirname(views), "check")
+    work = os.path.abspath(arguments.work or os.path.join(os.path.dirname(views), "check"))
     failures = []
     try:
         check_abstract(f"{views}.lef", arguments.def_path, os.path.basename(views), failures)
-        constraints = handoff_constraints(arguments.sdc)
         os.makedirs(work, exist_ok=True)
-        for corner in arguments.corners:
-            if corner not in LIBRARIES:
-                raise CheckError(f"no libraries for the corner {corner}")
+        wanted = []
+        for view in arguments.view:
+            mode, _, corner = view.partition(":")
+            if corner not in LIBRARIES or not os.path.exists(os.path.join(CONSTRAINTS, f"{mode}.sdc")):
+                raise CheckError(f"no libraries or constraints for the view {view}")
+            wanted.append((mode, corner))
+
+        def one(view):
             try:
-                check_corner(corner, views, os.path.abspath(arguments.stage), arguments.platform, constraints,
-                             os.path.abspath(work), failures)
+                return check_view(*view, views, os.path.abspath(arguments.stage), arguments.platform, work)
             except CheckError as error:
-                failures.append(str(error))
+                return [], [str(error)]
+
+        with concurrent.futures.ThreadPoolExecutor(max_workers=max(arguments.jobs, 1)) as pool:
+            for lines, found in pool.map(one, wanted):
+                print("\n".join(lines))
+                failures += found
     except CheckError as error:
         failures.append(str(error))
     for failure in failures:
