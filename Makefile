@@ -29,7 +29,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
   NUM_CORES=$(THREADS) OPENROAD_EXE=$(ROUTER_EXE)
 
 .PHONY: all synth floorplan place cts global-route route final timing early check-floorplan equivalence \
-  clock-report channel-overflow estimate-error eco-source eco fill signoff power-sources views view-check antenna-strict antenna-strict-eco clock-report-eco channel-overflow-eco check-floorplan-eco bench-eco closure-paths picture scan-shift reset-x model-test bench ci FORCE
+  clock-report channel-overflow estimate-error eco-source eco fill equivalence-final equivalence-eco signoff power-sources views view-check antenna-strict antenna-strict-eco clock-report-eco channel-overflow-eco check-floorplan-eco bench-eco closure-paths picture scan-shift reset-x model-test bench ci FORCE
 all: place timing early check-floorplan equivalence
 
 # A stage runs again when the contents of its inputs, its settings or the tools change, not their
@@ -348,11 +348,19 @@ check-floorplan-eco: $(ECO_FINAL).gds $(FLOORPLAN_DEF)
 equivalence: $(PLACED_DEF)
 	$(call prove_equivalence,$(BLOCK)/equivalence,$(BLOCK)/place/$(TOP).v,$(SYNTH_SOURCES),$(BLOCK)/synth/stages)
 
+# final netlists of both revisions against their sources
+equivalence-final: $(FINAL).gds
+	$(call prove_equivalence,$(BLOCK)/equivalence_final,$(FINAL).v,$(SYNTH_SOURCES),$(BLOCK)/synth/stages)
+
+equivalence-eco: $(ECO_FINAL).gds
+	$(call prove_equivalence,$(ECO_BLOCK)/equivalence_final,$(ECO_FINAL).v,$(addprefix $(ECO_BLOCK)/synth/sources/,$(ECO_RTL_FILES)),$(ECO_BLOCK)/synth/stages)
+
 # every stage of both revisions from a clean build to GDS, the sign-off command on each in turn,
 # and the project's own checks on each; the stricter antenna checks run beside the sign-off
 OWN_CHECKS := clock-report channel-overflow check-floorplan "scan-shift SIM_NETLIST=$(FINAL).v" \
   "reset-x SIM_NETLIST=$(FINAL).v" clock-report-eco channel-overflow-eco check-floorplan-eco \
-  "scan-shift SIM_NETLIST=$(ECO_FINAL).v" "reset-x SIM_NETLIST=$(ECO_FINAL).v" views view-check closure-paths
+  "scan-shift SIM_NETLIST=$(ECO_FINAL).v" "reset-x SIM_NETLIST=$(ECO_FINAL).v" equivalence-final equivalence-eco \
+  views view-check closure-paths
 signoff:
 	rm -rf $(BLOCK)
 	$(MAKE) --no-print-directory final
