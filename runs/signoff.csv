@@ -16,16 +16,16 @@ neman_pu,timed_endpoints,21844
 neman_pu,wire_length_um,2.63392e+06
 neman_pu_eco,bench_cycles_per_event,20.991
 neman_pu_eco,bench_latency_cycles,52
-neman_pu_eco,cell_area_um2,751214
+neman_pu_eco,cell_area_um2,751200
 neman_pu_eco,core_area_um2,2.10477e+06
 neman_pu_eco,die_area_um2,2.15056e+06
 neman_pu_eco,excepted_endpoints,480
 neman_pu_eco,exceptions,8
-neman_pu_eco,hold_slack_ns,0.115532
+neman_pu_eco,hold_slack_ns,0.091364
 neman_pu_eco,max_delays_ns,9.564
 neman_pu_eco,period_ns,7.128
-neman_pu_eco,power_mw,81.355
-neman_pu_eco,setup_slack_ns,0.143459
+neman_pu_eco,power_mw,81.3688
+neman_pu_eco,setup_slack_ns,0.099019
 neman_pu_eco,synth_cells,37651
 neman_pu_eco,timed_endpoints,21896
-neman_pu_eco,wire_length_um,2.70361e+06
+neman_pu_eco,wire_length_um,2.71007e+06
