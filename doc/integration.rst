@@ -6,8 +6,9 @@ Neman-PU is handed to the chip as one hard block in IHP SG13G2, top cell neman_p
 edge, the jets leave on the east edge, and the clock enters at the south-west corner, where the chip's clock
 spine ends. Eight SRAMs stand in a stack against the north edge, and the logic fills the south region below
 them (*Neman-PU plan*, section Floorplan). The block comes in two revisions, the base and the saturation
-ECO, which share the outline, the pins and the abstract. The figures below come from run R07 for the base
-and run R08 for the ECO revision unless another run is named.
+ECO, which share the outline, the pins and the abstract. The figures below come from run R10, a clean
+build and sign-off of both revisions, unless another run is named. Its layouts repeat those of runs R07
+(base) and R08 (ECO).
 
 Outline and pins
 ----------------
@@ -61,32 +62,52 @@ These budgets count from the mean clock arrival at the block's registers (*Neman
 which the mode constraints express with a reference pin inside the block. A chip-level timer has no such pin,
 so the hand-off SDC gives every port delay as a plain number against the clock at clk.
 
-``flow/handoff_sdc.tcl`` finds these numbers on the final database at the slow corner with the sign-off's
-maximum RC. It takes every edge-triggered register midway between its early and late arrival, macros and
-clock gates left out, and picks the one nearest the mean as the reference. An input's late delay adds the
-reference's late arrival and its early delay the early arrival, and an output's late delay takes off the early
-arrival and its early delay the late one. In run R07 the reference is u_event_store.read_data_213_reg, with
-a mean arrival of 1.9956 ns, 1.8958 ns early and 2.0954 ns late.
+``flow/handoff_sdc.tcl`` finds these numbers on the final database for each mode and corner, in a timer
+session with only that corner's libraries and the sign-off's RC of the corner. It takes every edge-triggered
+register midway between its early and late arrival, macros and clock gates left out, and picks the one
+nearest the mean as the reference. An input's late delay adds the reference's late arrival and its early
+delay the early arrival, and an output's late delay takes off the early arrival and its early delay the late
+one. The tree is about 1.16 ns faster at the fast corner than at the slow one, so each corner has its own
+file, and the chip must time each corner with that corner's file. The table gives the base's reference and
+the delays of mode func in run R10.
 
-===================================  ===================  ================  ================
-ports, mode func                     specification        maximum (ns)      minimum (ns)
-===================================  ===================  ================  ================
-in_valid, in_sof, in_cfg, in_data    input 3.6 ns         5.695             1.896
-in_ready                             output 3.6 ns        1.704             −2.095
-out_valid, out_last, out_data        output 2.85 ns       0.954             −2.095
-scan_in                              input 2.138 ns       4.234             1.896
-scan_out                             output 2.138 ns      0.243             −2.095
-===================================  ===================  ================  ================
+=============================  ================================  ================================  ================================
+mode func, base                slow, maximum RC                  typical, nominal RC               fast, minimum RC
+=============================  ================================  ================================  ================================
+reference register             u_event_store.read_data_213_reg   u_jet_builder.jet_row_2_1_reg     u_jet_builder.jet_et_0_4_reg
+arrival, early and late (ns)   1.8958, 2.0954                    1.1862, 1.3111                    0.7936, 0.8771
+element inputs, max and min    5.695, 1.896                      4.911, 1.186                      4.477, 0.794
+in_ready, max and min          1.704, −2.095                     2.414, −1.311                     2.806, −0.877
+jet outputs, max and min       0.954, −2.095                     1.664, −1.311                     2.056, −0.877
+scan_in, max and min           4.234, 1.896                      3.449, 1.186                      3.016, 0.794
+scan_out, max and min          0.243, −2.095                     0.952, −1.311                     1.345, −0.877
+=============================  ================================  ================================  ================================
 
-In mode shift every input has a maximum of 8.095 ns and a minimum of 1.896 ns, and every output a maximum of
-4.104 ns and a minimum of −2.095 ns. rst_n has no port delay. It is bounded by a maximum delay from the pin,
-3.564 ns in mode func and 6 ns in mode shift, with hold cut (section Reset).
+The element inputs are in_valid, in_sof, in_cfg and in_data, and the jet outputs out_valid, out_last and
+out_data. In mode shift, at the slow and fast corners, every input has the budget of 6 ns added to the
+reference's late arrival as its maximum (8.095 ns slow, 6.877 ns fast) and the early arrival as its minimum,
+and every output 6 ns less the early arrival as its maximum (4.104 ns slow, 5.206 ns fast) and the negative
+late arrival as its minimum. rst_n has no port delay. It is bounded by a maximum delay from the pin, 3.564 ns
+in mode func and 6 ns in mode shift, with hold cut (section Reset).
 
-Output slacks taken with the hand-off SDC are lower than those of the flow by the clock reconvergence credit.
-In the flow the reference register shares the trunk with the launching register, and the timer removes the
-pessimism of the shared part. No receiver outside the block shares the tree, so the hand-off SDC gets no such
-credit. On the layout of run R04 this was 39 ps for in_ready and the out\_ ports and 121 ps to 163 ps for
-scan_out, in both modes.
+Output slacks taken with the hand-off SDC are lower than those of the block's own constraints by the clock
+reconvergence credit. In the block the reference register shares part of the tree with the launching
+register, and the timer removes the pessimism of the shared part. No receiver outside the block shares the
+tree, so the hand-off SDC gets no such credit. Inputs get none in either set of constraints. ``make
+view-check`` measures the credit as the difference of each port's worst slack with and without it, the same
+for setup and hold. The table gives run R10's figures of mode func. Mode shift gave the same at the slow and
+fast corners, and so did the ECO revision, except its scan_out at the slow corner, which reached 162.5 ps.
+
+======  ============  ===================================  ==================
+corner  in_ready      out_valid, out_last, out_data        scan_out
+======  ============  ===================================  ==================
+slow    39.3 ps       39.3 ps                              39.3 ps
+typ     88.3 ps       78.6 ps                              24.5 ps to 78.6 ps
+fast    59.2 ps       52.8 ps                              16.5 ps to 52.8 ps
+======  ============  ===================================  ==================
+
+The credit depends on how much of the tree the reference shares with the launching register, so it changes
+with the reference from corner to corner. Run R04 gave 39 ps and 121 ps to 163 ps at the slow corner.
 
 Power feed
 ----------
@@ -154,8 +175,13 @@ TopMetal1  39.60%      25% to 70%
 TopMetal2  0.00%       25% to 70%, chip's
 =========  ==========  ===================  =================  ===================
 
-TopMetal2 is empty in the block, so the chip's fill and straps must bring it to the kit's 25%. The
-sign-off's DRC holds the block alone to that rule, and the item stays open in ``signoff/pending``.
+TopMetal2 is empty in the block, so the chip's fill and straps must bring it to the kit's 25%.
+
+The block's sign-off runs the kit's main and extra DRC rules on the filled GDS, but not its density rules.
+Those rules hold a whole die, TopMetal2's global density among them, and the block is not one. The chip runs
+them on its own GDS with the block inside, and ``flow/density_report.py`` measures the layers that the block
+draws so that the chip can plan its fill. Every one of them meets the kit's global and window rules in
+run R07, whose fill the later runs repeat.
 
 Scan and test mode
 ------------------
@@ -206,7 +232,7 @@ accumulators' clock leaves, which then carry up to 8 sinks, and the scan chains,
 flip-flops each.
 
 ============================================  ===================================  ====================================
-slow corner                                   base, run R07                        ECO, run R08
+slow corner, run R10                          base                                 ECO
 ============================================  ===================================  ====================================
 reference register of the hand-off SDC        u_event_store.read_data_213_reg      u_density_unit.live_count_0_17_2_reg
 mean register arrival                         1.9956 ns                            1.9969 ns
@@ -221,53 +247,71 @@ Views
 
 ``make views`` writes the views of both revisions, in ``build/neman_pu/views`` and ``build/neman_pu/eco/views``.
 
-===============================  ========================================================================
-file                             contents
-===============================  ========================================================================
-neman_pu.gds                     layout with the kit's cells and the SRAM layout merged
-neman_pu.lef                     abstract, with pins, supply straps, antenna data and obstructions
-neman_pu.slow.lib (typ, fast)    timing models neman_pu_slow, neman_pu_typ and neman_pu_fast of mode func
-neman_pu.v                       final netlist
-neman_pu.slow.spef (typ, fast)   parasitics, the capacitance unit carrying the corner's factor
-neman_pu.func.sdc (shift)        hand-off constraints of each mode with plain port delays
-===============================  ========================================================================
+==================================  ========================================================================
+file                                contents
+==================================  ========================================================================
+neman_pu.gds                        layout with the kit's cells and the SRAM layout merged, and the fill
+neman_pu.lef                        abstract, with pins, supply straps, antenna data and obstructions
+neman_pu.func.slow.lib (typ, fast)  timing models neman_pu_func_slow, _typ and _fast of mode func
+neman_pu.shift.slow.lib (fast)      timing models neman_pu_shift_slow and _fast of mode shift
+neman_pu.func.slow.sdc (typ, fast)  hand-off constraints of mode func with each corner's port delays
+neman_pu.shift.slow.sdc (fast)      hand-off constraints of mode shift with each corner's port delays
+neman_pu.v                          final netlist
+neman_pu.slow.spef (typ, fast)      parasitics, the capacitance unit carrying the corner's factor
+==================================  ========================================================================
 
 Each corner is written in a timer session with only that corner's libraries loaded: slow (1.08 V, 125 C),
-typical (1.2 V, 25 C) and fast (1.32 V, −40 C, SRAM view at −55 C). The wires are extracted with the kit's
-nominal rules, and the SPEF's capacitance unit is rewritten to the sign-off's RC of the corner, 1.12 PF for
-maximum RC at the slow corner, 1 PF at the typical and 0.88 PF for minimum RC at the fast corner. The timing
-model is written from the hand-off SDC of mode func with a propagated clock and without the port drivers,
-and the abstract in the typical session. The Liberty gives delays without derates, which the chip's timer
-applies to the block's arcs as to any cell, and checks with the block's derates counted. Clock uncertainty and
-the port drivers are left to the chip, so the clock-tree paths start at the pin with an ideal transition.
+typical (1.2 V, 25 C) and fast (1.32 V, −40 C, SRAM view at −55 C). The wires are extracted once a corner
+with the kit's nominal rules, and the SPEF's capacitance unit is rewritten to the sign-off's RC of the
+corner, 1.12 PF for maximum RC at the slow corner, 1 PF at the typical and 0.88 PF for minimum RC at the fast
+corner. Each timing model is written from the hand-off SDC of its mode and corner with a propagated clock and
+without the port drivers, and the abstract in the typical session of mode func. The Liberty gives delays
+without derates, which the chip's timer applies to the block's arcs as to any cell, and checks with the
+block's derates counted. Clock uncertainty and the port drivers are left to the chip, so the clock-tree paths
+start at the pin with an ideal transition.
+
+The views of mode shift give the setup and hold of scan_in against clk, the clock to scan_out and the clock
+latency of the shift clock, which runs on the same tree. They differ from those of mode func only at rst_n,
+which drives the internal reset directly in test mode (section Scan and test mode). scan_in reaches the
+scan flip-flops' scan inputs in both modes, because case analysis on scan_en does not disable a flip-flop's
+scan-input checks, so mode func's views also carry scan_in's arcs.
 
 ``make view-check`` holds the views to the layout. It compares the abstract's size, the shapes of every pin
-and the cover of every wiring layer with the DEF. For each corner it times the block in a session of its own
-on that corner's SPEF and compares the Liberty's setup and hold at every input, its late and early clock to
-output at every output, and its clock latency, within 5 ps. In runs R07 and R08 both revisions passed, with
-348 pins matched and 1,371 figures compared at each corner. The table gives the largest difference of the base
-revision's views from the block in each class.
+and the cover of every wiring layer with the DEF. For each mode and corner it times the block in sessions of
+its own on that corner's SPEF. It compares the Liberty's setup and hold at every input, its late and early
+clock to output at every output, and its clock latency, with the block timed from the hand-off SDC. It then
+times every port with the mode's own constraints, whose port delays count from a register inside the
+block, and with the hand-off SDC of that corner, and compares each port's worst setup and hold slack, with
+the reconvergence credit left out of the first. Every difference must lie within 5 ps. In run R10 both
+revisions passed, with 348 pins matched and 2,056 figures compared in each view. The table gives the largest
+difference of the base revision's views from the block in each class, which is the same in mode shift at the
+slow and fast corners.
 
-======  ===========  ===========  ===============  ================  ========================
-corner  setup        hold         output, late     output, early     clock latency (block)
-======  ===========  ===========  ===============  ================  ========================
-slow    +0.01 ps     +0.01 ps     +1.50 ps         −2.14 ps          1.787 ns, 2.101 ns
-typ     +0.01 ps     +0.01 ps     +1.15 ps         −1.65 ps          1.119 ns, 1.312 ns
-fast    −0.01 ps     +0.01 ps     +0.90 ps         −1.01 ps          0.746 ns, 0.886 ns
-======  ===========  ===========  ===============  ================  ========================
+======  ========  ========  ============  =============  ==============  =========================
+corner  setup     hold      output, late  output, early  port slacks     clock latency (block)
+======  ========  ========  ============  =============  ==============  =========================
+slow    +0.01 ps  +0.01 ps  +1.50 ps      −2.14 ps       0.00 ps         1.787 ns, 2.101 ns
+typ     +0.01 ps  +0.01 ps  +1.15 ps      −1.65 ps       0.00 ps         1.119 ns, 1.312 ns
+fast    −0.01 ps  +0.01 ps  +0.90 ps      −1.01 ps       0.00 ps         0.746 ns, 0.886 ns
+======  ========  ========  ============  =============  ==============  =========================
+
+The check fails as it should on port delays of the wrong corner. With the slow corner's hand-off SDC in
+place of the fast one's, every one of the 342 timed ports failed at the fast corner in setup and in hold.
+The slow file gave the inputs' hold and the outputs' setup 1.102 ns too much slack (in_cfg's hold: 1.2275 ns
+against 0.1253 ns with the block's own constraints), and the other check 1.218 ns too little. With mode func's Liberty in place of mode shift's at the slow
+corner, rst_n's setup failed (−1.187 ns in the view, 1.921 ns in the block). Earlier it failed on a doctored
+Liberty arc and a moved LEF pin.
 
 What was not checked
 --------------------
 
 - The views are compared with the timer that wrote them, not with the sign-off's timer, so a fault shared by
   its model writer and its analysis would pass.
-- There is no Liberty view of mode shift. The chip times shift from the shift SDC with the netlist and SPEF.
-- The port delays of the hand-off SDC are slow-corner figures. With a clock arrival of 2.03 ns at the slow
-  corner and 0.89 ns at the fast corner (sign-off), they are about 1 ns off at the fast corner, optimistic for
-  input hold and output setup. The fast Liberty view, whose arcs carry the fast tree, serves there.
+- Mode shift has views and hand-off constraints at the slow and fast corners only, not at the typical one.
 - The Liberty gives rst_n a setup arc against clk, because a timing model cannot carry a maximum delay, and
   the check times the block the same way. The bound of the hand-off SDC applies at the chip.
-- The clock reconvergence difference of the output slacks was measured on run R04, not on the final runs.
+- The kit's density rules were not run by the block's sign-off, since they hold a whole die. The chip must
+  run them with its TopMetal2 in place.
 - The SPEF, and the Liberty views made from it, leave out the fill, whose coupling was estimated and not
   extracted (section Fill and density).
 - The static drop rests on the assumed TopMetal2 straps, and dynamic drop was not analysed.

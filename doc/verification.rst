@@ -48,6 +48,21 @@ The bench passes when no run gives a mismatch, and the sign-off command judges i
 and its mutant scores against its bars. The netlists are checked by the equivalence of the placed netlist
 with the RTL, by the scan shift simulation of the chains and by the four-state reset simulation.
 
+The sign-off's rtl check compares the final netlist with the RTL register by register. It proves all but
+some bits of arithmetic registers, which it leaves to random cycles, and the count changes from run to run.
+In run R10 it left 529 of 17,358 points in the base: 192 bits of the density unit's remainders, 156 of the
+event store's band sums, 66 of the density unit's rounded products, 80 of the window unit's odd sums and
+bins, 29 of its column sums and 6 of the live counts. In the ECO it left 105 of 17,394, band sums, products
+and column sums, and another run on the base netlist left 99. Synthesis rebuilds these sums in another form,
+with partial sums shared between the overlapping band windows, the rounding term merged into the product's
+adder tree and a column-sum carry that never rises tied to 0, and the check's solver gives up on such points
+at its fixed effort per point. No synthesis setting restores the RTL's form, and keeping the element sums of
+the event store in the RTL still left 70 points open in a trial, so the design was left as it is. ``make
+equivalence-final`` and ``make equivalence-eco`` also prove each revision's final netlist equal to its RTL
+at every output and every SRAM input pin, with scan_en low and test_mode both held low and left free. That
+proof does not pair registers one to one, so it covers those registers through what they drive and not one
+by one.
+
 Saturation ECO runs
 -------------------
 
