@@ -53,7 +53,7 @@ some bits of arithmetic registers, which it leaves to random cycles, and the cou
 In run R10 it left 529 of 17,358 points in the base: 192 bits of the density unit's remainders, 156 of the
 event store's band sums, 66 of the density unit's rounded products, 80 of the window unit's odd sums and
 bins, 29 of its column sums and 6 of the live counts. In the ECO it left 105 of 17,394, band sums, products
-and column sums, and another run on the base netlist left 99. Synthesis rebuilds these sums in another form,
+and column sums, and the release run R11 left 99 in the base. Synthesis rebuilds these sums in another form,
 with partial sums shared between the overlapping band windows, the rounding term merged into the product's
 adder tree and a column-sum carry that never rises tied to 0, and the check's solver gives up on such points
 at its fixed effort per point. No synthesis setting restores the RTL's form, and keeping the element sums of

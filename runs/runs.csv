@@ -10,3 +10,4 @@ R07 ECO,e611f3d,6,"GDS with fill, SIGNOFF OPEN (TopMetal2 density only); own che
 R08 ECO,ce663a2,6,"GDS with fill, SIGNOFF OPEN (TopMetal2 density only), main and extra rules and density; own checks pass",37651 (+270 cells in layout),+0.099,0,+0.091 (fast),"0 in channels","0 main, 0 extra, 1 density (TM2.c)",1158.72 x 1855.98
 R09,ce663a2,6,"signoff --release on R07 base and R08 ECO: SIGNOFF FAIL on TopMetal2 density alone, every other check passes",37437 / 37651,+0.141 / +0.099,0,+0.116 / +0.091 (fast),"0 in channels","0 main, 1 density (TM2.c), extra rules not run at a release",1158.72 x 1855.98
 R10,45210cc,6,"clean make signoff of both revisions as a plain block, main and extra rules, no density deck: SIGNOFF PASS for both; own checks pass, views for each corner and mode",37437 / 37651 (+270 cells in layout),+0.141 / +0.099,0,+0.116 / +0.091 (fast),"0 in channels","0 main, 0 extra",1158.72 x 1855.98
+R11,d414423,6,"signoff --release on R10's base and ECO: SIGNOFF PASS for both",37437 / 37651,+0.141 / +0.099,0,+0.116 / +0.091 (fast),"0 in channels","0 main, extra rules not run at a release",1158.72 x 1855.98
