@@ -11,3 +11,4 @@ R08 ECO,ce663a2,6,"GDS with fill, SIGNOFF OPEN (TopMetal2 density only), main an
 R09,ce663a2,6,"signoff --release on R07 base and R08 ECO: SIGNOFF FAIL on TopMetal2 density alone, every other check passes",37437 / 37651,+0.141 / +0.099,0,+0.116 / +0.091 (fast),"0 in channels","0 main, 1 density (TM2.c), extra rules not run at a release",1158.72 x 1855.98
 R10,45210cc,6,"clean make signoff of both revisions as a plain block, main and extra rules, no density deck: SIGNOFF PASS for both; own checks pass, views for each corner and mode",37437 / 37651 (+270 cells in layout),+0.141 / +0.099,0,+0.116 / +0.091 (fast),"0 in channels","0 main, 0 extra",1158.72 x 1855.98
 R11,d414423,6,"signoff --release on R10's base and ECO: SIGNOFF PASS for both",37437 / 37651,+0.141 / +0.099,0,+0.116 / +0.091 (fast),"0 in channels","0 main, extra rules not run at a release",1158.72 x 1855.98
+R12,db279a1,6,"clean make signoff at release 1.1: SIGNOFF PASS for both, own checks pass with the final equivalence proofs; base equal to R10, ECO route differs in a few nets",37437 / 37651 (+270 cells in layout),+0.141 / +0.099,0,+0.116 / +0.092 (fast),"0 in channels","0 main, 0 extra",1158.72 x 1855.98
