@@ -62,3 +62,8 @@ max = 56.0
 figure = "die_area_um2"
 min = 2150000.0
 max = 2151200.0
+
+# total power on the workload at the typical corner, 7.5% below release 1.1
+[[goal]]
+figure = "power_mw"
+max = 75.0
