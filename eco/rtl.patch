@@ -1,9 +1,9 @@
 diff --git a/rtl/event_store.sv b/rtl/event_store.sv
 --- a/rtl/event_store.sv
 +++ b/rtl/event_store.sv
-@@ -8,7 +8,8 @@
-   input  logic [255:0] word_data,
+@@ -9,7 +9,8 @@
    input  logic         bank_select,
+   input  logic [17:0]  read_mask,
    output logic         accumulate_enable,
 -  output logic [191:0] band_sum
 +  output logic [191:0] band_sum,
@@ -11,7 +11,7 @@ diff --git a/rtl/event_store.sv b/rtl/event_store.sv
  );
  
    logic         read_bank;
-@@ -179,6 +180,14 @@
+@@ -204,6 +205,14 @@
      end
    end
  
@@ -23,7 +23,7 @@ diff --git a/rtl/event_store.sv b/rtl/event_store.sv
 +    end
 +  end
 +
-   always_ff @(posedge broadcast_clk) begin
+   always_ff @(posedge band_clk) begin
      for (int half = 0; half < 2; half++) begin
        for (int row = 0; row < 8; row++) begin
 diff --git a/rtl/jet_builder.sv b/rtl/jet_builder.sv
@@ -100,7 +100,7 @@ diff --git a/rtl/jet_builder.sv b/rtl/jet_builder.sv
 diff --git a/rtl/neman_pu.sv b/rtl/neman_pu.sv
 --- a/rtl/neman_pu.sv
 +++ b/rtl/neman_pu.sv
-@@ -59,6 +59,7 @@
+@@ -60,6 +60,7 @@
    // second pass
    logic                accumulate_enable;
    logic [191:0]        band_sum;
@@ -108,7 +108,7 @@ diff --git a/rtl/neman_pu.sv b/rtl/neman_pu.sv
    logic                seed_load;
    logic                broadcast_valid;
    logic [4:0]          broadcast_index;
-@@ -66,6 +67,8 @@
+@@ -67,6 +68,8 @@
    logic [SEEDS*3-1:0]  seed_row;
    logic [SEEDS*5-1:0]  seed_col;
    logic [SEEDS*14-1:0] jet_sum;
@@ -117,9 +117,9 @@ diff --git a/rtl/neman_pu.sv b/rtl/neman_pu.sv
    logic                beat_valid;
    logic                beat_last;
    logic [63:0]         beat_data;
-@@ -171,7 +174,8 @@
-     .word_data         (word_data),
+@@ -175,7 +178,8 @@
      .bank_select       (bank_select),
+     .read_mask         (read_mask),
      .accumulate_enable (accumulate_enable),
 -    .band_sum          (band_sum)
 +    .band_sum          (band_sum),
@@ -127,7 +127,7 @@ diff --git a/rtl/neman_pu.sv b/rtl/neman_pu.sv
    );
  
    for (genvar seed = 0; seed < SEEDS; seed++) begin : g_seed
-@@ -187,10 +191,13 @@
+@@ -191,10 +195,13 @@
        .broadcast_valid   (broadcast_valid),
        .broadcast_index   (broadcast_index),
        .band_sum          (band_sum),
@@ -142,7 +142,7 @@ diff --git a/rtl/neman_pu.sv b/rtl/neman_pu.sv
      );
    end
  
-@@ -211,9 +218,11 @@
+@@ -215,9 +222,11 @@
      .seed_row          (seed_row),
      .seed_col          (seed_col),
      .jet_sum           (jet_sum),

@@ -23,9 +23,13 @@ module density_unit #(
 );
 
   logic       live_enable;
-  logic       median_enable;
+  logic       keep_enable;
+  logic       remain_enable;
   logic       live_clk;
-  logic       median_clk;
+  logic       remain_clk;
+  logic       keep_clk;
+  logic       level_clk;
+  logic       product_clk;
   logic       config_clk;
   logic       result_clk;
 
@@ -69,16 +73,13 @@ module density_unit #(
   logic [15:0]      window_sub [2][3];
   logic [15:0]      row_sub [8];
 
-  // clock enables, one edge ahead: live stage at edges 2 to 24, median stage at edges 22 to 41
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      live_enable <= 1'b0;
-      median_enable <= 1'b0;
-    end else begin
-      live_enable <= |sched[22:0];
-      median_enable <= |sched[39:20];
-    end
-  end
+  // clocks
+  // live counts clear at edge 2 and count at edges 5 to 20; the copy is taken at edge 22, and with six
+  // seeds their windows load at edges 25 to 30 and are removed at edges 26 to 31, the median is
+  // registered at edge 32 and the products at edge 33
+  assign live_enable = sched[1] | (|sched[19:4]);
+  assign keep_enable = |sched[23+SEEDS:24];
+  assign remain_enable = sched[21] | (|sched[24+SEEDS:25]);
 
   clock_gate u_live_gate (
     .clk         (clk),
@@ -87,11 +88,32 @@ module density_unit #(
     .gated_clk   (live_clk)
   );
 
-  clock_gate u_median_gate (
+  clock_gate u_remain_gate (
     .clk         (clk),
-    .enable      (median_enable),
+    .enable      (remain_enable),
     .test_enable (scan_en),
-    .gated_clk   (median_clk)
+    .gated_clk   (remain_clk)
+  );
+
+  clock_gate u_keep_gate (
+    .clk         (clk),
+    .enable      (keep_enable),
+    .test_enable (scan_en),
+    .gated_clk   (keep_clk)
+  );
+
+  clock_gate u_level_gate (
+    .clk         (clk),
+    .enable      (sched[25+SEEDS]),
+    .test_enable (scan_en),
+    .gated_clk   (level_clk)
+  );
+
+  clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (sched[26+SEEDS]),
+    .test_enable (scan_en),
+    .gated_clk   (product_clk)
   );
 
   clock_gate u_config_gate (
@@ -197,7 +219,7 @@ module density_unit #(
   end
 
   // window positions, split by the region they lie in
-  always_ff @(posedge median_clk) begin
+  always_ff @(posedge keep_clk) begin
     for (int o = 0; o < 9; o++) begin
       window_keep[0][o] <= seed_keep[o] & ~seed_region[o/3];
       window_keep[1][o] <= seed_keep[o] & seed_region[o/3];
@@ -220,7 +242,7 @@ module density_unit #(
   // histogram copy at edge 22, then seed removal
   // a window across the wrap removes the bin of the arrived column -1 or 32, which can differ from the bin
   // counted for column 31 or 0, so counts below bin 31 are signed and need not rise with the bin
-  always_ff @(posedge median_clk) begin
+  always_ff @(posedge remain_clk) begin
     for (int r = 0; r < 2; r++) begin
       for (int b = 0; b < 31; b++) begin
         if (sched[21]) begin
@@ -258,7 +280,7 @@ module density_unit #(
     end
   end
 
-  always_ff @(posedge median_clk) begin
+  always_ff @(posedge level_clk) begin
     level <= median_bin;
   end
 
@@ -273,7 +295,7 @@ module density_unit #(
     end
   end
 
-  always_ff @(posedge median_clk) begin
+  always_ff @(posedge product_clk) begin
     for (int r = 0; r < 2; r++) begin
       product[r][0] <= odd_bin[r] * area_full + {9'b0, round_up};
       product[r][1] <= odd_bin[r] * area_edge1 + {9'b0, round_up};

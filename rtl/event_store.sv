@@ -7,6 +7,7 @@ module event_store (
   input  logic [4:0]   word_index,
   input  logic [255:0] word_data,
   input  logic         bank_select,
+  input  logic [17:0]  read_mask,
   output logic         accumulate_enable,
   output logic [191:0] band_sum
 );
@@ -15,8 +16,11 @@ module event_store (
   logic         mux_bank;
   logic         read_active;
   logic [4:0]   read_address;
+  logic         read_taken;
+  logic         band_enable;
   logic [255:0] read_data;
-  logic         broadcast_clk;
+  logic [3:0]   read_clk;
+  logic         band_clk;
   logic [8:0]   element_et [16];
   logic [11:0]  band_new [2][8];
 
@@ -47,8 +51,8 @@ module event_store (
     end
   end
 
-  // re-read of word j is addressed after edge 24+j
-  assign read_active = |sched[41:24];
+  // re-read of word j is addressed after edge 24+j, and only if a seed's window uses it
+  assign read_active = |(sched[41:24] & read_mask);
 
   always_comb begin
     read_address = '0;
@@ -141,12 +145,40 @@ module event_store (
     .read_data  (dout_b[255:192])
   );
 
-  // bank mux and read register in each channel, nothing else after DOUT
-  always_ff @(posedge clk) begin
-    read_data <= mux_bank ? dout_b : dout_a;
+  // read registers load word j at edge 26+j and the band sums at edge 27+j, each only for a word that was read
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_taken <= 1'b0;
+      band_enable <= 1'b0;
+    end else begin
+      read_taken <= read_active;
+      band_enable <= read_taken;
+    end
   end
 
-  // broadcast of word j after edge 27+j; its gate serves the accumulators too
+  // one gate in each channel, beside its read registers
+  for (genvar slice = 0; slice < 4; slice++) begin : g_read
+    clock_gate u_read_gate (
+      .clk         (clk),
+      .enable      (read_taken),
+      .test_enable (scan_en),
+      .gated_clk   (read_clk[slice])
+    );
+
+    // bank mux and read register in each channel, nothing else after DOUT
+    always_ff @(posedge read_clk[slice]) begin
+      read_data[64*slice +: 64] <= mux_bank ? dout_b[64*slice +: 64] : dout_a[64*slice +: 64];
+    end
+  end
+
+  clock_gate u_band_gate (
+    .clk         (clk),
+    .enable      (band_enable),
+    .test_enable (scan_en),
+    .gated_clk   (band_clk)
+  );
+
+  // accumulator clock, edges 27 to 47
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       accumulate_enable <= 1'b0;
@@ -154,13 +186,6 @@ module event_store (
       accumulate_enable <= |sched[45:25];
     end
   end
-
-  clock_gate u_broadcast_gate (
-    .clk         (clk),
-    .enable      (accumulate_enable),
-    .test_enable (scan_en),
-    .gated_clk   (broadcast_clk)
-  );
 
   // element ET, and for each column the sum of the five rows around each seed row, cut at rows 0 and 7
   always_comb begin
@@ -179,7 +204,7 @@ module event_store (
     end
   end
 
-  always_ff @(posedge broadcast_clk) begin
+  always_ff @(posedge band_clk) begin
     for (int half = 0; half < 2; half++) begin
       for (int row = 0; row < 8; row++) begin
         band_sum[12*(8*half+row) +: 12] <= band_new[half][row];

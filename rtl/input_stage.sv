@@ -1,6 +1,7 @@
 module input_stage (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         in_valid,
   input  logic         in_sof,
   input  logic         in_cfg,
@@ -66,6 +67,9 @@ module input_stage (
   logic [7:0]  stage_area_full;
   logic [7:0]  stage_area_edge1;
   logic [7:0]  stage_area_edge2;
+  logic        stage_enable;
+  logic        stage_clk;
+  logic        event_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -177,14 +181,24 @@ module input_stage (
   assign packet_address = word_data[3:0];
   assign packet_value = word_data[31:16];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // open in reset too, so that simulation applies the reset values with rst_n low from the start
+  assign stage_enable = packet_seen | ~rst_n;
+
+  clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (stage_enable),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_threshold <= 16'd30;
       stage_bin_shift <= 3'd2;
       stage_area_full <= 8'd44;
       stage_area_edge1 <= 8'd36;
       stage_area_edge2 <= 8'd27;
-    end else if (packet_seen) begin
+    end else begin
       case (packet_address)
         4'd0: stage_threshold <= packet_value;
         4'd1: stage_bin_shift <= packet_value[2:0];
@@ -199,15 +213,20 @@ module input_stage (
   assign staged_bin_shift = stage_bin_shift;
 
   // event copy, taken at edge 18 while no packet of the slot can have reached the staging register
-  always_ff @(posedge clk) begin
-    if (sched[17]) begin
-      cfg_threshold <= stage_threshold;
-      cfg_bin_shift <= stage_bin_shift;
-      cfg_area_full <= stage_area_full;
-      cfg_area_edge1 <= stage_area_edge1;
-      cfg_area_edge2 <= stage_area_edge2;
-      cfg_event_number <= slot_number;
-    end
+  clock_gate u_event_gate (
+    .clk         (clk),
+    .enable      (sched[17]),
+    .test_enable (scan_en),
+    .gated_clk   (event_clk)
+  );
+
+  always_ff @(posedge event_clk) begin
+    cfg_threshold <= stage_threshold;
+    cfg_bin_shift <= stage_bin_shift;
+    cfg_area_full <= stage_area_full;
+    cfg_area_edge1 <= stage_area_edge1;
+    cfg_area_edge2 <= stage_area_edge2;
+    cfg_event_number <= slot_number;
   end
 
   // message words

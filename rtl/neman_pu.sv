@@ -52,6 +52,7 @@ module neman_pu #(
   logic [SEEDS*3-1:0]  stage_row;
   logic [SEEDS*5-1:0]  stage_col;
   logic [SEEDS*45-1:0] stage_bins;
+  logic [17:0]         read_mask;
   logic [12:0]         rho2_region0;
   logic [12:0]         rho2_region1;
   logic [SEEDS*16-1:0] seed_sub;
@@ -80,6 +81,7 @@ module neman_pu #(
   input_stage u_input_stage (
     .clk              (clk),
     .rst_n            (sync_rst_n),
+    .scan_en          (scan_en),
     .in_valid         (in_valid),
     .in_sof           (in_sof),
     .in_cfg           (in_cfg),
@@ -136,7 +138,8 @@ module neman_pu #(
     .stage_valid (stage_valid),
     .stage_row   (stage_row),
     .stage_col   (stage_col),
-    .stage_bins  (stage_bins)
+    .stage_bins  (stage_bins),
+    .read_mask   (read_mask)
   );
 
   density_unit #(
@@ -170,6 +173,7 @@ module neman_pu #(
     .word_index        (word_index),
     .word_data         (word_data),
     .bank_select       (bank_select),
+    .read_mask         (read_mask),
     .accumulate_enable (accumulate_enable),
     .band_sum          (band_sum)
   );

@@ -15,7 +15,8 @@ module seed_sorter #(
   output logic [SEEDS-1:0]    stage_valid,
   output logic [SEEDS*3-1:0]  stage_row,
   output logic [SEEDS*5-1:0]  stage_col,
-  output logic [SEEDS*45-1:0] stage_bins
+  output logic [SEEDS*45-1:0] stage_bins,
+  output logic [17:0]         read_mask
 );
 
   localparam int CANDS = 4;
@@ -43,15 +44,10 @@ module seed_sorter #(
   logic [CANDS-1:0] pick_cand [SEEDS];
   logic [SEEDS-1:0] merged_valid;
   logic [WIDTH-1:0] merged_entry [SEEDS];
+  logic [17:0]      window_words;
 
-  // clock runs at edges 2 to 24 of every event
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      list_enable <= 1'b0;
-    end else begin
-      list_enable <= |sched[22:0];
-    end
-  end
+  // the list loads at edge 4, where it empties, and at edges 6 to 21, where candidates arrive
+  assign list_enable = sched[3] | (|sched[20:5]);
 
   clock_gate u_list_gate (
     .clk         (clk),
@@ -178,12 +174,25 @@ module seed_sorter #(
     end
   end
 
+  // words of the re-read that some seed's window uses: a seed at column c takes words c/2 to c/2+2
+  always_comb begin
+    for (int word = 0; word < 18; word++) begin
+      window_words[word] = 1'b0;
+      for (int s = 0; s < SEEDS; s++) begin
+        window_words[word] = window_words[word]
+                           | (list_valid[s] & ({1'b0, list_entry[s][7:4]} <= 5'(word)) & (5'(word) <= {1'b0, list_entry[s][7:4]} + 5'd2));
+      end
+    end
+  end
+
   // staging register, loaded at edge 24
   always_ff @(posedge stage_clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_valid <= '0;
+      read_mask <= '0;
     end else begin
       stage_valid <= list_valid;
+      read_mask <= window_words;
     end
   end
 

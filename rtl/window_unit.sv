@@ -16,6 +16,11 @@ module window_unit (
 );
 
   logic        window_clk;
+  logic        column_clk;
+  logic        last_clk;
+  logic        odd_clk;
+  logic        even_clk;
+  logic        cand_clk;
   logic [2:0]  bin_shift;
 
   // sums of the incoming word
@@ -71,11 +76,49 @@ module window_unit (
   endfunction
 
   // clocks
+  // word k reaches the column sums at edge k+1, so with words 0 to 17 the column sums load at edges 1 to
+  // 18, the last column at 2 to 19, the odd and next sums at 3 to 19, the even sums and the comparisons at
+  // 4 to 20, and the candidates at 5 to 20; the valid flags run on the unit's clock to clear after the event
   clock_gate u_window_gate (
     .clk         (clk),
     .enable      (window_enable),
     .test_enable (scan_en),
     .gated_clk   (window_clk)
+  );
+
+  clock_gate u_column_gate (
+    .clk         (clk),
+    .enable      (|sched[17:0]),
+    .test_enable (scan_en),
+    .gated_clk   (column_clk)
+  );
+
+  clock_gate u_last_gate (
+    .clk         (clk),
+    .enable      (|sched[18:1]),
+    .test_enable (scan_en),
+    .gated_clk   (last_clk)
+  );
+
+  clock_gate u_odd_gate (
+    .clk         (clk),
+    .enable      (|sched[18:2]),
+    .test_enable (scan_en),
+    .gated_clk   (odd_clk)
+  );
+
+  clock_gate u_even_gate (
+    .clk         (clk),
+    .enable      (|sched[19:3]),
+    .test_enable (scan_en),
+    .gated_clk   (even_clk)
+  );
+
+  clock_gate u_cand_gate (
+    .clk         (clk),
+    .enable      (any_pair),
+    .test_enable (scan_en),
+    .gated_clk   (cand_clk)
   );
 
   always_ff @(posedge window_clk) begin
@@ -109,17 +152,32 @@ module window_unit (
     end
   end
 
-  always_ff @(posedge window_clk) begin
+  always_ff @(posedge column_clk) begin
     for (int row = 0; row < 8; row++) begin
       column_sum[0][row] <= column_new[0][row];
       column_sum[1][row] <= column_new[1][row];
+    end
+  end
+
+  always_ff @(posedge last_clk) begin
+    for (int row = 0; row < 8; row++) begin
       column_last[0][row] <= column_sum[0][row];
       column_last[1][row] <= column_sum[1][row];
+    end
+  end
+
+  always_ff @(posedge odd_clk) begin
+    for (int row = 0; row < 8; row++) begin
       sum_odd[row] <= odd_new[row];
       sum_next[row] <= next_new[row];
-      sum_even[row] <= sum_next[row];
       bin_odd[row] <= histogram_bin(odd_new[row], bin_shift);
       bin_next[row] <= histogram_bin(next_new[row], bin_shift);
+    end
+  end
+
+  always_ff @(posedge even_clk) begin
+    for (int row = 0; row < 8; row++) begin
+      sum_even[row] <= sum_next[row];
       bin_even[row] <= bin_next[row];
       bin_prev[row] <= bin_odd[row];
     end
@@ -149,7 +207,7 @@ module window_unit (
     end
   end
 
-  always_ff @(posedge window_clk) begin
+  always_ff @(posedge even_clk) begin
     prev_level <= odd_level;
     prev_rising <= odd_rising;
     prev_falling <= odd_falling;
@@ -226,7 +284,7 @@ module window_unit (
     end
   end
 
-  always_ff @(posedge window_clk) begin
+  always_ff @(posedge cand_clk) begin
     for (int block = 0; block < 4; block++) begin
       cand_sum[13*block +: 13] <= block_sum[block];
       cand_row[3*block +: 3] <= {2'(block), block_row[block]};
