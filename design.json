@@ -9,7 +9,7 @@
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "bench": {"top": "neman_pu_tb", "files": ["tb/neman_pu_tb.sv"], "inc": [], "data": ["tests/cases"], "seconds": 40,
             "plusargs": ["+test=workload", "+test=reset", "+test=malformed", "+test=packets", "+test=corners",
-                         "+test=dr1", "+test=dr2", "+test=dr4", "+test=dr6", "+test=dr7", "+test=dr9",
+                         "+test=dr1", "+test=dr2", "+test=dr4", "+test=dr16", "+test=dr17", "+test=dr9",
                          "+test=density"]},
   "spec": "doc/interface.rst", "model": "model/neman_pu_model.py",
   "macros": ["RM_IHPSG13_1P_64x64_c2_bm_bist"], "platform": "ihp-sg13g2",

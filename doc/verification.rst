@@ -40,9 +40,40 @@ Bench runs
      - the cases of the design review (*Neman-PU design review*), with those of DR14 in the second half
        of dr1
      - the fault of each row
+   * - dr16
+     - events that start 1, 2, 3, 4, 6, 8 and 9 idle cycles after the last word or packet and 12 after
+       reset, each with a deposit across the phi wrap that makes word 0 reach a jet, and packets to every
+       address and to unknown ones after 1, 2 and 3 to 8 idle cycles, in the idle edges of a slot and
+       between events, then the cycles of dr6
+     - word 0 and packets after idle cycles (DR16)
+   * - dr17
+     - maxima in columns 26 to 31, one column at a time and together, across the wrap and with more maxima
+       than seeds, in 11 back-to-back and 4 isolated events over a background that steps between columns 29
+       and 30, then 12 back-to-back events for the re-read, then the cycles of dr7
+     - the last candidates and histogram entries of the window pass (DR17), the re-read of only the words
+       that seed windows use
    * - density
      - 64 events whose region medians sit at the edge of a bin, at every bin_shift
      - the median search and the window removal
+
+Runs dr16 and dr17 end with the cycles of dr6 and dr7, which start in reset, so that the bench keeps to the
+twelve entries that the sign-off command allows. Their expected outputs there are the lines of
+``tests/cases/dr6.expect`` and ``tests/cases/dr7.expect``, whose files stay as they are.
+
+The generator checks with the model that each event of dr16 and dr17 does what it is meant to, and stops with
+an error when one does not. In dr16, the jets of an event that starts after idle cycles change when its word 0
+is replaced by zero or by the last word or packet registered before them, which is what an input register on a
+gate that opens one edge late would hold. For each packet after idle cycles, the rho words or jets of the next
+event change when the packet is lost or staged from that stale data, and the acknowledgement of the stale data
+differs. In the first part of dr17, every peak is a seed and sends its jet, an event with one peak in columns
+26 to 31 has no other maximum there, and the median bin of at least one region moves when the live histograms
+count columns 28 and 29 twice and columns 30 and 31 not at all. The re-read part puts its peaks on a flat
+background, so that the peaks are the only maxima. Each peak stands on a ring and an outer ring of random ETs,
+so that every word of its 5 x 5 window adds its own values to the jet. The part has events with no seed, one
+seed and a full list of six, seeds in columns 0, 1, 30 and 31 and in rows 0 and 7, and overlapping windows,
+and each event uses a word that the event before it does not. Both runs fail on copies of the RTL whose input
+data register is gated by an enable registered one edge ahead, whose window unit gates pass no edge after 18,
+or whose re-read skips word *c* div 2 + 2 of a seed in column *c* or takes the word list of the event before.
 
 The bench passes when no run gives a mismatch, and the sign-off command judges its line and branch coverage
 and its mutant scores against its bars. The netlists are checked by the equivalence of the placed netlist
@@ -81,12 +112,13 @@ their stimulus stays as it is. In ``density``, 27 jets of 26 events have a seed 
 255 (the knife-edge events reach element ETs up to 510), and they change 26 beats. In ``dr2``, the two jets
 of one event change one beat. Their ECO expectations are ``tests/cases/eco/density.expect`` and
 ``tests/cases/eco/dr2.expect``. The model's unit tests confirm that these files differ from the base files
-only in the ET fields of those jets. No seed element in the other ten base runs has a field at 255, and
-their expected outputs are the same under both revisions. In ``corners``, the full-scale events have no
-maximum, and the three full-scale elements of its event with full-scale elements are not seed elements.
+only in the ET fields of those jets. No seed element in the other ten base runs has a field at 255 (no
+element of dr16 and dr17 has one), and their expected outputs are the same under both revisions. In
+``corners``, the full-scale events have no maximum, and the three full-scale elements of its event with
+full-scale elements are not seed elements.
 
-Runs ``dr6`` and ``dr7`` are both short and start and end in reset, so they share one entry
-(``+test=dr6 +next=dr7``). The testbench plays ``dr7`` straight after ``dr6`` and compares each run with
+Runs ``dr16`` and ``dr17`` both start and end in reset, so they share one entry
+(``+test=dr16 +next=dr17``). The testbench plays ``dr17`` straight after ``dr16`` and compares each run with
 its own expected outputs, which leaves the twelfth entry free for ``+test=saturation``. The runs of the
 ECO revision are:
 
@@ -98,7 +130,7 @@ ECO revision are:
      - expected outputs
    * - ``+test=workload``, ``reset``, ``malformed``, ``packets``, ``corners``, ``dr1``, ``dr4``, ``dr9``
      - unchanged
-   * - ``+test=dr6 +next=dr7``
+   * - ``+test=dr16 +next=dr17``
      - unchanged, one file for each run
    * - ``+test=dr2``, ``+test=density``
      - from ``tests/cases/eco``
@@ -136,8 +168,8 @@ that each event does what it is meant to, and stops with an error when an event 
      - bin_shift 7 and area_full 255, so rho times the area exceeds the 5 x 5 sum and the subtracted ET
        is 0. The jet is sent as 0xFFFF.
 
-With the patched testbench, the base RTL passes the ten runs with unchanged expectations, the ``dr6`` and
-``dr7`` entry included. It fails ``dr2`` (one mismatching beat), ``density`` (26 mismatching beats, exactly the
+With the patched testbench, the base RTL passes the ten runs with unchanged expectations, the ``dr16`` and
+``dr17`` entry included. It fails ``dr2`` (one mismatching beat), ``density`` (26 mismatching beats, exactly the
 lines that the ECO changes) and ``saturation`` (37 mismatching beats). The independent jet check reports 2,
 27 and 42 jets respectively whose seed element is saturated but whose ET is not 0xFFFF. With the RTL patch
 applied, all twelve entries pass. The twelve entries together take 0.26 s of simulation, against the limit

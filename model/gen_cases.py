@@ -693,6 +693,318 @@ def dr9(rng_seed, seeds=SEEDS):
     return run
 
 
+# second review: starts and packets after idle cycles, the last columns of the window pass, and the re-read
+
+def require(condition, text):
+    if not condition:
+        raise RuntimeError(text)
+
+
+def outcome(words, config, seeds):
+    result = process_event(words, config, seeds)
+    return result["rho2"], result["jets"]
+
+
+def unsaturated(grid):
+    # the saturation ECO then expects the same outputs
+    return all((value & 0xFF) < 255 and (value >> 8) < 255 for line in grid for value in line)
+
+
+def idle_cycles(run):
+    count = 0
+    for cycle in reversed(run.cycles):
+        if cycle.in_valid or cycle.in_cfg:
+            break
+        count += 1
+    return count
+
+
+def last_loaded(run):
+    # what an input register that skips the idle edges would still hold
+    data = 0
+    for cycle in run.cycles:
+        if not cycle.rst_n:
+            data = 0
+        elif cycle.in_valid or cycle.in_cfg:
+            data = cycle.in_data
+    return data
+
+
+def staged_with(run, index, data):
+    copy = Run(run.name, 0)
+    copy.cycles = list(run.cycles)
+    copy.cycles[index] = copy.cycles[index]._replace(in_data=data)
+    return staged_config(copy)
+
+
+def wrap_event(rng):
+    # a deposit in each row class and one across the wrap whose jet takes word 0; a seed stays in row 0 or 7
+    # only where the row beyond the one inside it is empty
+    grid = random_background(rng, rng.randint(1, 3), rng.randint(1, 3))
+    for row in (0, 7):
+        column = rng.randrange(3, 29)
+        deposit(rng, grid, row, column, rng.randint(30, 130))
+        for dc in (-1, 0, 1):
+            grid[2 if row == 0 else 5][column + dc] = 0
+    for row in (1, rng.randint(2, 5), 6):
+        deposit(rng, grid, row, rng.randrange(3, 29), rng.randint(30, 130))
+    row = rng.randrange(ROWS)
+    deposit(rng, grid, row, rng.randint(0, 1), rng.randint(70, 140), reach=2)
+    for r in range(max(0, row - 1), min(ROWS, row + 2)):
+        split_energy(rng, grid, r, rng.choice((30, 31)), rng.randint(8, 30))
+    return grid
+
+
+# values of each address, and how far a new value must be from the staged one
+PACKET_VALUES = {0: (range(10, 76), 15), 1: (range(1, 4), 1), 2: (range(30, 61), 5), 3: (range(24, 49), 5),
+                 4: (range(16, 37), 5)}
+
+
+def dr16(rng_seed, seeds=SEEDS):
+    run = Run("dr16", rng_seed)
+    rng = run.rng
+    run.reset()
+    pending = []
+
+    def packet(address):
+        if address < len(REGISTERS):
+            values, step = PACKET_VALUES[address]
+            staged = staged_config(run)[REGISTERS[address][0]]
+            value = rng.choice([value for value in values if abs(value - staged) >= step])
+        else:
+            value = rng.getrandbits(16)
+        if idle_cycles(run):
+            for stale in {last_loaded(run), 0}:
+                require((stale & 0xF, (stale >> 16) & 0xFFFF) != (address, value), "stale packet acknowledged alike")
+                if address < len(REGISTERS):
+                    pending.append((run.now, stale))
+        run.packet(address, value)
+
+    def tail(addresses):
+        for address in addresses:
+            if address is None:
+                run.idle()
+            else:
+                packet(address)
+
+    def event():
+        # word 0 and every packet after idle cycles must show in the event's rho words or jets, whether the packet
+        # is lost or staged from the stale data
+        config = staged_config(run)
+        stale = {last_loaded(run), 0} if idle_cycles(run) else set()
+        others = [staged_with(run, index, data) for index, stale_data in pending for data in (stale_data, 0xF)]
+        for _ in range(3000):
+            grid = wrap_event(rng)
+            if not unsaturated(grid):
+                continue
+            words = event_words(grid)
+            own = outcome(words, config, seeds)
+            if any(outcome([data] + words[1:], config, seeds)[1] == own[1] for data in stale):
+                continue
+            if all(outcome(words, other, seeds) != own for other in others):
+                break
+        else:
+            raise RuntimeError("no dr16 event at cycle %d" % run.now)
+        run.event(grid)
+        pending.clear()
+
+    # first start twelve cycles after reset, then one, two and three idle cycles before a start, and packets
+    # after one and two
+    run.idle(9)
+    event()
+    for addresses in ([None] * 3, [0, 1, None], [2, None, None], [None, 3, None], [None, None, 4], [0, 1, 2]):
+        tail(addresses)
+        event()
+    for gap in (4, 6, 9):
+        run.idle(gap)
+        event()
+
+    # every address after one, two and several idle cycles, an unknown one too, and the start after as many
+    for gaps, addresses in (([1] * 6, [0, 1, 2, 3, 4]), ([2] * 7, [4, 2, 9, 0, 3, 1]),
+                            ([3, 5, 4, 7, 6, 3, 8], [3, 0, 4, 1, 14, 2])):
+        for gap, address in zip(gaps, addresses):
+            run.idle(gap)
+            packet(address)
+        run.idle(gaps[-1])
+        event()
+    run.slot_tail()
+    event()
+    run.idle(70)
+    followed_by(run, dr6, seeds)
+    return run
+
+
+def followed_by(run, build, seeds):
+    # a run that starts in reset plays on unchanged, which keeps the bench within its twelve entries
+    run.cycles.extend(build(dict(RUNS)[build], seeds).cycles)
+
+
+def window_words(column):
+    return {(column + 2 + dc) // 2 for dc in range(-2, 3)}
+
+
+def pyramid_grid(rng, peaks, levels):
+    # each peak stands on a ring above an outer ring above the background, so that the peaks are the only
+    # maxima wherever the background is flat; levels gives the background ET of each column
+    values = [[levels[c] for c in range(COLUMNS)] for _ in range(ROWS)]
+    top = max(levels)
+    for distance, low, high in ((2, top + 1, top + 3), (1, 2 * top + 7, 2 * top + 9)):
+        for row, column, _ in peaks:
+            for r in range(max(0, row - 2), min(ROWS, row + 3)):
+                for dc in range(-2, 3):
+                    if max(abs(r - row), abs(dc)) == distance:
+                        values[r][(column + dc) % COLUMNS] = rng.randint(low, high)
+
+    # a peak in row 0 or 7 ties with the row inside it only where the row beyond that is empty
+    for row, column, total in peaks:
+        values[row][column % COLUMNS] = total
+        if row in (0, ROWS - 1):
+            for dc in (-1, 0, 1):
+                values[abs(row - 2)][(column + dc) % COLUMNS] = 0
+    grid = empty_grid()
+    for r in range(ROWS):
+        for c in range(COLUMNS):
+            em = rng.randint(max(0, values[r][c] - 254), min(254, values[r][c]))
+            grid[r][c] = element(em, values[r][c] - em)
+    return grid
+
+
+def apart(peaks):
+    for index, (row, column) in enumerate(peaks):
+        for other_row, other_column in peaks[index + 1:]:
+            columns = abs(column - other_column) % COLUMNS
+            if max(abs(row - other_row), min(columns, COLUMNS - columns)) < 4:
+                return False
+    return True
+
+
+def peak_event(rng, peaks, levels, seeds):
+    # the peaks are the highest maxima in the order given, and each of them sends its jet
+    require(apart(peaks), "peaks %s too close" % peaks)
+    totals = [rng.randint(470, 500) - 50 * rank for rank in range(len(peaks))]
+    grid = pyramid_grid(rng, [(row, column, total) for (row, column), total in zip(peaks, totals)], levels)
+    words = event_words(grid)
+    result = process_event(words, DEFAULT_CONFIG, seeds)
+    expected = [(row, column % COLUMNS) for row, column in peaks[:seeds]]
+    found = [(row, column) for _, row, column in result["seeds"]]
+    sent = [(row, column) for _, row, column, _ in result["jets"]]
+    if found[:len(expected)] != expected or not set(expected) <= set(sent) or not unsaturated(grid):
+        return None, None
+    return grid, result
+
+
+def early_close_medians(sums, found):
+    # median bins with live histograms that take columns 28 and 29 twice and columns 30 and 31 never
+    shift = DEFAULT_CONFIG["bin_shift"]
+    histograms = region_histograms(sums, shift)
+    remaining = remove_seed_windows(histograms, sums, found, shift)
+    for row in range(ROWS):
+        for column, count in ((28, 1), (29, 1), (30, -1), (31, -1)):
+            histograms[row // 4][histogram_bin(sum_at(sums, row, column), shift)] += count
+    faulty = remove_seed_windows(histograms, sums, found, shift)
+    return [median_of(counts) for counts in remaining], [median_of(counts) for counts in faulty]
+
+
+def median_of(counts):
+    half = (sum(counts) + 1) >> 1
+    return next(index for index in range(BINS) if sum(counts[:index + 1]) >= half)
+
+
+def last_columns_event(rng, peaks, seeds, alone):
+    # a low background from column 30 on and a high one up to column 29, so that rho of a region moves when the
+    # live histograms take columns 28 and 29 twice and columns 30 and 31 never
+    for _ in range(20):
+        low, high = rng.choice(((1, 2), (1, 3), (2, 3)))
+        for width in rng.sample(range(6, 26), 20):
+            levels = [low if (column - 30) % COLUMNS < width else high for column in range(COLUMNS)]
+            grid, result = peak_event(rng, peaks, levels, seeds)
+            if not grid:
+                continue
+            sums = window_sums(unpack_event(event_words(grid)))
+            medians, faulty = early_close_medians(sums, result["seeds"])
+            if medians == faulty:
+                continue
+            late = {(r, c) for r in range(ROWS) for c in range(26, COLUMNS) if is_maximum(sums, r, c)}
+            if alone and late != {(row, column) for row, column in peaks}:
+                continue
+            return grid
+    raise RuntimeError("no dr17 event for peaks %s" % peaks)
+
+
+# maxima in the last columns of the window pass, in the order of their sums
+LAST_COLUMN_SINGLES = [[(3, 26)], [(6, 27)], [(1, 28)], [(4, 29)], [(7, 30)], [(0, 31)]]
+LAST_COLUMN_GROUPS = [
+    [(0, 26), (4, 27), (0, 30), (4, 31)],
+    [(3, 29), (7, 28), (7, 1), (3, 24)],
+    [(5, 31), (1, 28), (1, 0), (5, 3)],
+    [(2, 31), (6, 30), (6, 2), (2, 3)],
+    [(5, 7), (1, 27), (1, 3), (5, 31), (1, 11), (5, 23), (5, 15), (1, 19)],
+]
+
+# seed layouts for the re-read, back to back, each far from the one before
+REREAD_LAYOUTS = [
+    [(0, 5), (7, 5), (0, 12), (7, 13), (0, 20), (7, 24)],
+    [(0, 0), (4, 30), (7, 2), (0, 27)],
+    [(4, 15)],
+    [(7, 31), (3, 1), (0, 29), (7, 27)],
+    [(2, 10), (6, 12), (2, 14), (6, 16), (2, 18)],
+    [(3, 0)],
+    [(1, 3), (5, 7), (1, 11), (5, 15), (1, 19), (5, 23), (1, 27), (5, 31)],
+    [],
+    [(0, 31)],
+    [(7, 22), (3, 25), (6, 4), (0, 29)],
+    [(2, 2), (6, 3), (2, 6)],
+    [(6, 30), (2, 31)],
+]
+
+
+def reread_event(rng, peaks, seeds):
+    # a flat background, so that these peaks are the only maxima, and every word of a window adds to its jet
+    for _ in range(200):
+        level = rng.randint(1, 3)
+        grid, result = peak_event(rng, peaks, [level] * COLUMNS, seeds)
+        if grid and len(result["seeds"]) == min(len(peaks), seeds):
+            return grid, result
+    raise RuntimeError("no re-read event for peaks %s" % peaks)
+
+
+def dr17(rng_seed, seeds=SEEDS):
+    run = Run("dr17", rng_seed)
+    rng = run.rng
+    run.reset()
+    run.idle(20)
+
+    # back to back
+    for peaks in LAST_COLUMN_SINGLES + LAST_COLUMN_GROUPS:
+        run.event(last_columns_event(rng, peaks, seeds, len(peaks) == 1))
+        run.slot_tail()
+
+    # isolated
+    for peaks in (LAST_COLUMN_SINGLES[5], LAST_COLUMN_SINGLES[2], LAST_COLUMN_GROUPS[0], LAST_COLUMN_GROUPS[3]):
+        run.idle(57)
+        run.event(last_columns_event(rng, peaks, seeds, len(peaks) == 1))
+    run.idle(60)
+
+    # the re-read, each event reading a word that the one before skipped
+    used = set()
+    found = []
+    for peaks in REREAD_LAYOUTS:
+        grid, result = reread_event(rng, peaks, seeds)
+        positions = [(row, column) for _, row, column in result["seeds"]]
+        words = set().union(*[window_words(column) for _, column in positions])
+        require(not (words and used) or words - used, "re-read layouts %s alike" % peaks)
+        used = words
+        found.append(positions)
+        run.event(grid)
+        run.slot_tail()
+    require({0, 1, 30, 31} <= {column for positions in found for _, column in positions}, "re-read wrap columns")
+    require({0, ROWS - 1} <= {row for positions in found for row, _ in positions}, "re-read edge rows")
+    require({0, 1, SEEDS} <= {len(positions) for positions in found}, "re-read seed counts")
+    run.idle(70)
+    followed_by(run, dr7, seeds)
+    return run
+
+
 # density run
 
 ELEMENT_LIMIT = 510
@@ -988,6 +1300,7 @@ def density(rng_seed, seeds=SEEDS):
 RUNS = [
     (workload, 101), (reset_run, 102), (malformed, 103), (packets, 104), (corners, 105), (dr1, 106),
     (dr2, 107), (dr4, 108), (dr6, 109), (dr7, 110), (dr9, 111), (density, 112),
+    (dr16, 114), (dr17, 115),
 ]
 
 
