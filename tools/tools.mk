@@ -76,7 +76,10 @@ define prove_equivalence
 	$(call equivalence_job,$(1),test_mode,$(TEST_MODE_JOB))
 	cd "$$(realpath $(1))" && for job in functional test_mode; do \
 	  $(EQUIVALENCE) --config $$job.yaml > $$job.out 2>&1; status=$$?; \
-	  echo "$$job: $$(grep -o 'Verdict: [^(]*([^)]*)' $$job.out | tail -n 1)"; \
+	  verdict=$$(grep -o 'Verdict: [^(]*([^)]*)' $$job.out | tail -n 1); echo "$$job: $$verdict"; \
+	  case "$$verdict" in "Verdict: EQUIVALENT"*) result=proven;; "Verdict: NOT-EQUIVALENT"*) result=differs;; \
+	    *) result=undecided;; esac; \
+	  echo "equivalence: $$job $$result"; \
 	  [ $$status -eq 0 ] || exit $$status; done
 endef
 
