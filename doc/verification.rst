@@ -181,3 +181,93 @@ saturation rule is removed from the model.
 
 The ECO's layout is signed off again with the same limits, and its netlist is proved equivalent to the
 patched RTL (*Neman-PU plan*, section Saturation ECO).
+
+Own checks seen failing
+-----------------------
+
+Each own check has been run once on a bad input and seen to fail, so that a pass means that the check
+looked. Most bad inputs are copies of built files with one fault put in, run through the check's own make
+target, and the stricter antenna deck was given a small GDS drawn for it. The targets of the ECO revision
+run the same scripts as those of the base, with the ECO's limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 34 34 12
+
+   * - check
+     - bad input
+     - failure seen
+     - run
+   * - ``equivalence-final``
+     - the base's final netlist with the nand2 that drives ``u_output_stage.out_valid_reg`` made a nor2
+     - not equivalent at out_valid in the functional job, with that gate named as the change
+     - R14
+   * - ``equivalence-final``
+     - the same netlist with test mode's reset bypass fed from the synchronizer in place of rst_n
+     - the functional job equivalent, the test_mode job not equivalent at in_ready
+     - R14
+   * - ``equivalence-eco``
+     - the base's final netlist in place of the ECO's
+     - not equivalent at out_data[33]
+     - R14
+   * - ``clock-report``, ``clock-report-eco``
+     - the database of the tree stage with two accumulator leaves merged, in place of the final one
+     - ``FAIL largest accumulator leaf 12.000 sinks, limit 6 sinks`` (limit 8 in the ECO) and a clock
+       fanout of 12 against 8
+     - R14
+   * - ``channel-overflow``, ``channel-overflow-eco``
+     - the router's congestion report with a gcell of overflow 2 added in channel 0
+     - ``FAIL channel 0``, ``channel overflow: 1 channels overflow``
+     - R14
+   * - ``check-floorplan``
+     - the placed DEF with SRAM u_a1 moved 5 µm east
+     - ``FAIL u_event_store.u_a1.u_macro is out of line with the stack``, 18 cells inside an SRAM halo
+     - R14
+   * - ``check-floorplan-eco``
+     - the ECO's routed DEF with one scan link cut
+     - ``FAIL chain 6 does not end at scan_out[6]``, 212 flip-flops on no chain
+     - R14
+   * - ``scan-shift``
+     - the ECO netlist of run R07, with 9 new flip-flops off the chains
+     - ``chains hold 5023 flip-flops, the netlist has 5032 to chain``
+     - R07
+   * - ``reset-x``
+     - the base's final netlist with the reset pin of ``u_output_stage.count_0_reg`` tied high
+     - ``RESET FAIL: 34 cycles with an unknown control output``
+     - R14
+   * - ``antenna-strict``, ``antenna-strict-eco``
+     - a GDS of two test gates under 100 µm of Metal2, one net without diffusion and one with diffusion
+       joined only through Metal3
+     - both nets marked at a ratio of 465.4 against 200, where the kit's deck marks only the first
+     - R14
+   * - density report
+     - the unfilled GDS of the base
+     - ``density FAIL: Activ, Metal1, Metal2, Metal3, Metal4, Metal5, TopMetal1``
+     - R07, R14
+   * - ``view-check``
+     - the slow corner's hand-off SDC in place of the fast one's
+     - ``FAIL func.fast: port hold slack of in_cfg is 1.2275 with the hand-off constraints, 0.1253 with
+       the mode's own``, all 342 timed ports
+     - R10
+   * - ``view-check``
+     - mode func's Liberty in place of mode shift's at the slow corner
+     - rst_n's setup, −1.187 ns in the view against 1.921 ns in the block
+     - R10
+   * - ``closure-paths``
+     - the sign-off's parasitics missing
+     - the target stops at the slow corner's SPEF
+     - R14
+
+The sign-off command keeps the first row of each proof shown: each configuration has a fault entry that
+makes a copy's final netlist wrong (two output drivers trade ports in the base, the base's netlist stands in
+for the ECO's) and expects the proof to report that the netlists differ.
+
+The floorplan check's failure on the ECO layout of run R07 is not in the table, because the check stopped
+on a DEF that it could not read and found nothing.
+
+``make closure-paths`` writes the closure record and judges no slack. In run R14 it passed with the clock
+period cut to 6.0 ns, which left −1.029 ns between registers, and with the ECO's parasitics read for the
+base. Its failure above is that of a missing input. ``make reset-x`` watches the ports for 40 idle cycles
+after reset, so it passed a netlist in which a configuration default (``u_input_stage.stage_threshold_3_reg``)
+had lost its reset. The final proof of that netlist ended without a verdict, which fails the target but
+shows no counterexample.

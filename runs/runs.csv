@@ -12,3 +12,5 @@ R09,ce663a2,6,"signoff --release on R07 base and R08 ECO: SIGNOFF FAIL on TopMet
 R10,45210cc,6,"clean make signoff of both revisions as a plain block, main and extra rules, no density deck: SIGNOFF PASS for both; own checks pass, views for each corner and mode",37437 / 37651 (+270 cells in layout),+0.141 / +0.099,0,+0.116 / +0.091 (fast),"0 in channels","0 main, 0 extra",1158.72 x 1855.98
 R11,d414423,6,"signoff --release on R10's base and ECO: SIGNOFF PASS for both",37437 / 37651,+0.141 / +0.099,0,+0.116 / +0.091 (fast),"0 in channels","0 main, extra rules not run at a release",1158.72 x 1855.98
 R12,db279a1,6,"clean make signoff at release 1.1: SIGNOFF PASS for both, own checks pass with the final equivalence proofs; base equal to R10, ECO route differs in a few nets",37437 / 37651 (+270 cells in layout),+0.141 / +0.099,0,+0.116 / +0.092 (fast),"0 in channels","0 main, 0 extra",1158.72 x 1855.98
+R13,83e9457,6,"power and area report of the release 1.1 base from R12's sign-off power, nothing rebuilt: 81.123 mW, 47,793 placed cells",37437,,,,,,1158.72 x 1855.98
+R14,a89169e,6,"failure demonstrations of the own checks on a copy of R12's build: every own check seen failing on a bad input",37437,,,,,,1158.72 x 1855.98
