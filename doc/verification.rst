@@ -49,9 +49,10 @@ Bench runs
    * - dr17
      - maxima in columns 26 to 31, one column at a time and together, across the wrap and with more maxima
        than seeds, in 11 back-to-back and 4 isolated events over a background that steps between columns 29
-       and 30, then 12 back-to-back events for the re-read, then the cycles of dr7
+       and 30, then 24 back-to-back events for the re-read, the last 12 with the 18 words split among six
+       seeds, then the cycles of dr7
      - the last candidates and histogram entries of the window pass (DR17), the re-read of only the words
-       that seed windows use
+       that seed windows use, the word mask of each seed rank
    * - density
      - 64 events whose region medians sit at the edge of a bin, at every bin_shift
      - the median search and the window removal
@@ -71,12 +72,44 @@ count columns 28 and 29 twice and columns 30 and 31 not at all. The re-read part
 background, so that the peaks are the only maxima. Each peak stands on a ring and an outer ring of random ETs,
 so that every word of its 5 x 5 window adds its own values to the jet. The part has events with no seed, one
 seed and a full list of six, seeds in columns 0, 1, 30 and 31 and in rows 0 and 7, and overlapping windows,
-and each event uses a word that the event before it does not. Both runs fail on copies of the RTL whose input
-data register is gated by an enable registered one edge ahead, whose window unit gates pass no edge after 18,
-or whose re-read skips word *c* div 2 + 2 of a seed in column *c* or takes the word list of the event before.
+and each event uses a word that the event before it does not. Its last 12 events place six seeds in columns 0,
+6, 12, 18, 24 and 30, then in columns 1, 7, 13, 19, 25 and 31, so that the seed at column 6\ *p* or
+6\ *p* + 1 is the only one to read words 3\ *p* to 3\ *p* + 2. The ranks move on by one place from event to
+event, so that every rank is the only reader of every word in one event of each half. The generator checks
+that the seed list holds these six seeds in the intended rank order and that all six jets are sent, that the
+five columns of each 5 x 5 window have distinct nonzero ET, and that a jet word changes whenever one word is
+left out of its seed's sum. Both runs fail on copies of the RTL whose input data register is gated by an
+enable registered one edge ahead, whose window unit gates pass no edge after 18, or whose re-read skips word
+*c* div 2 + 2 of a seed in column *c* or takes the word list of the event before. Run dr17 also fails on every
+copy whose word mask drops word 1, 16 or 17 from a single seed slot, at each of the six slots, and for word 1
+at slot 3 and word 17 at slot 5 it is the only run that fails. A copy that also reads word 3 for a seed in
+column 0 or 1 passes, because the extra word changes only the power.
 
 The bench passes when no run gives a mismatch, and the sign-off command judges its line and branch coverage
-and its mutant scores against its bars. The netlists are checked by the equivalence of the placed netlist
+and its mutant scores against its bars.
+
+Mutants that survive the bench are read one by one. Each one below either has a test that now catches it,
+or changes no value that reaches a port and only adds clock edges or SRAM reads, so no bench can catch it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - surviving mutant
+     - reason
+   * - the word mask of seed rank 3 drops word 1
+     - caught since the split events of dr17, in which every word is used by one seed alone
+   * - a word index in the mask's upper bound reads 2 or 3 in place of 0 or 1
+     - the bound then always holds: word 2 was already always within it, and word 3 is read for a seed
+       in column 0 or 1 that does not use it, which costs power only
+   * - the even gate of the window unit always open, the re-read strobe always high
+     - extra clock edges and reads, whose values no register takes at an edge that it uses
+   * - the seed load of an accumulator always high for its position
+     - the position then follows the staging register, which changes at edge 45, after the last word that
+       the accumulator takes and after the jet builder's copy
+   * - cfg_pin not reset
+     - a packet is decoded only once ready_seen is high, two edges after reset, when cfg_pin has been loaded
+       from the pin The netlists are checked by the equivalence of the placed netlist
 with the RTL, by the scan shift simulation of the chains and by the four-state reset simulation.
 
 The sign-off's rtl check compares the final netlist with the RTL register by register. It proves all but

@@ -968,6 +968,55 @@ def reread_event(rng, peaks, seeds):
     raise RuntimeError("no re-read event for peaks %s" % peaks)
 
 
+# rows of the six split seeds, by place, for even and odd seed columns
+SPLIT_ROWS = {0: (1, 3, 5, 2, 4, 6), 1: (6, 4, 2, 5, 3, 1)}
+
+
+def window_columns(et, row, column):
+    # ET of each arrived column c - 2 to c + 2 over the rows of the 5 x 5 window
+    rows = range(max(0, row - 2), min(ROWS, row + 3))
+    return [sum(et[r][column + index] for r in rows) for index in range(5)]
+
+
+def word_losses(words, seed_entries):
+    et = unpack_event(words)
+    for rank, (_, row, column) in enumerate(seed_entries):
+        columns = window_columns(et, row, column)
+        for word in sorted(window_words(column)):
+            yield rank, word, sum(value for index, value in enumerate(columns) if (column + index) // 2 == word)
+
+
+def jets_without(jets, rank, lost, config):
+    # a sent jet has its 5 x 5 sum less the subtraction term as ET, so a word left out takes its ET off
+    changed = []
+    for number, row, column, value in jets:
+        if number == rank:
+            value = max(0, value - lost)
+        if value >= config["jet_threshold"]:
+            changed.append((number, row, column, value))
+    return changed
+
+
+def split_event(rng, offset, turn, seeds):
+    # seed p at column 6p + offset reads words 3p to 3p + 2 and no other seed reads them; the ranks turn by one
+    # place an event, so that over six events every rank is alone on every word
+    places = [(row, 6 * place + offset) for place, row in enumerate(SPLIT_ROWS[offset])]
+    peaks = [places[(rank - turn) % len(places)] for rank in range(len(places))]
+    for _ in range(200):
+        grid, result = reread_event(rng, peaks, seeds)
+        if [(row, column) for _, row, column in result["seeds"]] != peaks or len(result["jets"]) != len(peaks):
+            continue
+        words = event_words(grid)
+        et = unpack_event(words)
+        columns = [window_columns(et, row, column) for row, column in peaks]
+        if not all(0 not in values and len(set(values)) == len(values) for values in columns):
+            continue
+        if all(jets_without(result["jets"], rank, lost, DEFAULT_CONFIG) != result["jets"]
+               for rank, _, lost in word_losses(words, result["seeds"])):
+            return grid, result
+    raise RuntimeError("no split event for columns %d and turn %d" % (offset, turn))
+
+
 def dr17(rng_seed, seeds=SEEDS):
     run = Run("dr17", rng_seed)
     rng = run.rng
@@ -1000,6 +1049,19 @@ def dr17(rng_seed, seeds=SEEDS):
     require({0, 1, 30, 31} <= {column for positions in found for _, column in positions}, "re-read wrap columns")
     require({0, ROWS - 1} <= {row for positions in found for row, _ in positions}, "re-read edge rows")
     require({0, 1, SEEDS} <= {len(positions) for positions in found}, "re-read seed counts")
+
+    # the 18 words split among six seeds, each rank alone on each word once for even and once for odd columns
+    alone = set()
+    for offset in (0, 1):
+        for turn in range(len(SPLIT_ROWS[offset])):
+            grid, result = split_event(rng, offset, turn, seeds)
+            readers = [(rank, word) for rank, (_, _, column) in enumerate(result["seeds"])
+                       for word in window_words(column)]
+            require(sorted(word for _, word in readers) == list(range(18)), "split words not read once each")
+            alone.update((offset, rank, word) for rank, word in readers)
+            run.event(grid)
+            run.slot_tail()
+    require(len(alone) == 2 * len(SPLIT_ROWS[0]) * 18, "split ranks and words covered: %d" % len(alone))
     run.idle(70)
     followed_by(run, dr7, seeds)
     return run
