@@ -105,8 +105,9 @@ or changes no value that reaches a port and only adds clock edges or SRAM reads,
    * - the even gate of the window unit always open, the re-read strobe always high
      - extra clock edges and reads, whose values no register takes at an edge that it uses
    * - the seed load of an accumulator always high for its position
-     - the position then follows the staging register, which changes at edge 45, after the last word that
-       the accumulator takes and after the jet builder's copy
+     - the position then follows the staging register, which changes at edge 45, so it changes at edge 46,
+       after the last word that the accumulator takes, and the jet builder's copy at edge 46 takes the value
+       from before that edge
    * - cfg_pin not reset
      - a packet is decoded only once ready_seen is high, two edges after reset, when cfg_pin has been loaded
        from the pin The netlists are checked by the equivalence of the placed netlist
