@@ -78,7 +78,7 @@ $(FLOORPLAN_DEF) $(ORFS_RESULTS)/2_floorplan.sdc: $(FLOORPLAN_ODB) ;
 floorplan: $(FLOORPLAN_ODB)
 
 # global placement, scan stitching, repair and legal placement
-PLACE_INPUTS := $(FLOORPLAN_ODB) $(ORFS_RESULTS)/2_floorplan.sdc flow/scan_stitch.tcl \
+PLACE_INPUTS := $(FLOORPLAN_ODB) $(ORFS_RESULTS)/2_floorplan.sdc flow/scan_stitch.tcl flow/tie_share.tcl flow/input_delay.tcl \
   flow/place_repair.tcl flow/export.tcl
 $(STAMPS)/place.sum: $(PLACE_INPUTS) FORCE
 	$(call digest,$(PLACE_INPUTS),$(TOOL_VERSIONS) $(THREADS) $(call settings_before,clock tree))
@@ -106,7 +106,7 @@ place: $(PLACE_ODB) $(PLACE_CHECK)
 
 # clock trunk and trees, tap balance, constraints after the tree, setup and hold repair
 CTS_INPUTS := $(PLACE_ODB) $(ORFS_RESULTS)/3_place.sdc constraints/func.sdc flow/cts.tcl flow/cts_repair.tcl \
-  flow/export.tcl
+  flow/scan_order.tcl flow/export.tcl
 $(STAMPS)/cts.sum: $(CTS_INPUTS) FORCE
 	$(call digest,$(CTS_INPUTS),$(TOOL_VERSIONS) $(THREADS) $(call settings_before,global route))
 

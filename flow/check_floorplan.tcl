@@ -36,8 +36,7 @@ set chains 8
 set top_layer Metal5
 set channel_least 60.0
 
-foreach {name target} [list FLOORPLAN_UTILIZATION $target_utilization FLOORPLAN_ASPECT $target_aspect \
-                           SCAN_CHAINS $chains MAX_ROUTING_LAYER $top_layer] {
+foreach {name target} [list SCAN_CHAINS $chains MAX_ROUTING_LAYER $top_layer] {
   if {[setting $name] ne "" && [setting $name] != $target} {
     fault "flow setting $name is [setting $name], not $target"
   }

@@ -28,8 +28,8 @@ export DONT_USE_CELLS = sg13g2_dfrbp_1 sg13g2_dfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sd
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # floorplan
-export FLOORPLAN_UTILIZATION = 0.52
-export FLOORPLAN_ASPECT = 1.6
+# core of the frozen netlist of release 1.0 at a utilization of 0.52 and an aspect ratio of 1.6
+export FLOORPLAN_CORE_SIZE = 1143.36 1840.86
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
@@ -62,15 +62,17 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAINS = 8
+export SCAN_ENABLE_ACCUMULATOR_LOADS = 6
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 export SKIP_REPORT_METRICS = 1
-# Both margins cover the difference between the placement estimates that repair works from and the
-# sign-off's extraction, measured on the routed layout of run R04 (flow/estimate_error.tcl). On
-# the read bus at the slow corner extraction read setup up to 0.22 ns worse, and at the fast corner
-# hold came out up to 0.12 ns worse on every register and SRAM input within 0.3 ns of its limit.
-# Each margin adds 0.03 ns to that. The routed design is repaired again on extracted wires.
-export HOLD_SLACK_MARGIN = 0.15
-export SETUP_SLACK_MARGIN = 0.25
+export INPUT_DELAY_CELL = sg13g2_dlygate4sd2_1
+# Margins over the placement estimates that repair works from. Both are repaired again on extracted
+# wires after detailed routing. Margins that covered the whole difference to the sign-off's
+# extraction (run R06: setup up to 0.22 ns on the read bus at the slow corner, hold up to 0.12 ns at
+# the fast corner) padded most SRAM data inputs twice over for hold and rebuffered every long wire
+# that had slack to spare.
+export HOLD_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.15
 
 # clock tree
 # cts.tcl places the trunk and its taps and builds the trees below them. Leaves take at most 8
@@ -79,6 +81,8 @@ export SETUP_SLACK_MARGIN = 0.25
 export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export CTS_CLUSTER_SIZE = 8
 export ACCUMULATOR_CLUSTER_SIZE = 6
+# SRAM clock pins ahead of the registers, at the slow corner
+export SRAM_CLOCK_ADVANCE = 0.3
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 

@@ -75,8 +75,9 @@ detailed_placement
 
 # taps
 # The south region has a tap in each half. Each channel has one at either end, in the strip beside
-# its mouth, and the west one takes the two SRAM clock pins, which stand at the middle of the pin
-# edge. Registers in a strip join the channel tap nearest to them.
+# its mouth, and registers in a strip join the channel tap nearest to them. The two SRAM clock pins
+# of a channel, which stand at the middle of the pin edge, have a tap of their own at the west mouth,
+# so that they can be clocked ahead of the registers.
 set taps {}
 foreach iterm [input_loads $clock_net] {
   lassign [centre $iterm] x y
@@ -91,7 +92,7 @@ foreach iterm [input_loads $clock_net] {
       }
     }
     if {[[[$iterm getInst] getMaster] isBlock]} {
-      set side west
+      set side sram
     }
     set tap channel${nearest}_$side
   }
@@ -145,8 +146,15 @@ foreach side {west east} spine {south_west_spine south_east_spine} {
 }
 for {set slice 0} {$slice < 4} {incr slice} {
   set y [lindex $channels $slice]
-  node tap_channel${slice}_west west_channels [expr {$stack_left - $halo_x - $mouth}] $y
-  node tap_channel${slice}_east east_channels [expr {$stack_right + $halo_x + $mouth}] $y
+  if {[dict exists $taps channel${slice}_west]} {
+    node tap_channel${slice}_west west_channels [expr {$stack_left - $halo_x - $mouth}] $y
+  }
+  if {[dict exists $taps channel${slice}_sram]} {
+    node tap_channel${slice}_sram west_channels [expr {$stack_left - $halo_x - $mouth}] [expr {$y + $mouth}]
+  }
+  if {[dict exists $taps channel${slice}_east]} {
+    node tap_channel${slice}_east east_channels [expr {$stack_right + $halo_x + $mouth}] $y
+  }
 }
 
 # trunk buffers and nets

@@ -36,7 +36,10 @@ proc middle_arrival {pins} {
 # A tap's tree is one level deep in a channel and up to eight levels deep behind the window unit's
 # gate, so the earlier taps get a chain of buffers in front, until the middle of each tap's
 # arrivals comes within half a buffer of the latest tap's. Buffers, not delay cells, keep the
-# paths alike at every corner.
+# paths alike at every corner. The SRAM taps aim SRAM_CLOCK_ADVANCE ahead of the others: an SRAM
+# holds its data input 0.31 ns after its clock at the fast corner, which the data from the input
+# registers met only through delay cells, and its read data, the longest path, starts that much
+# earlier.
 set padding [get_lib_cells sg13g2_buf_2]
 set taps {}
 foreach inst [$block getInsts] {
@@ -51,7 +54,7 @@ for {set round 0} {$round < 4} {incr round} {
   set latest [tcl::mathfunc::max {*}[dict values $middles]]
   set inserted 0
   dict for {tap middle} $middles {
-    set short [expr {$latest - $middle}]
+    set short [expr {$latest - $middle - ([string match *_sram $tap] ? $::env(SRAM_CLOCK_ADVANCE) : 0.0)}]
     set count [expr {$step > 0 ? int(round($short / $step)) : ($short > 0.1)}]
     set driver [$block findInst $tap]
     lassign [$driver getLocation] x y
@@ -90,6 +93,8 @@ foreach object [concat [dict get $network nets] [dict get $network cells]] {
   $object setDoNotTouch 1
 }
 detailed_placement
+
+source [file join [file dirname [info script]] scan_order.tcl]
 
 # constraints after the tree
 # The port budgets count from the registers' mean clock arrival, which the constraints find only

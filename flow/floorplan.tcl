@@ -61,14 +61,9 @@ set row_height [expr {double([$site getHeight]) / $dbu}]
 set margin_y [expr {2 * $row_height}]
 set margin_x [expr {ceil($margin_y / $site_width) * $site_width}]
 
-set utilization $::env(FLOORPLAN_UTILIZATION)
-set aspect $::env(FLOORPLAN_ASPECT)
-set core_needed [expr {($cell_area + $macro_area) / $utilization}]
-set b [expr {2 * $margin_y + 2 * $aspect * $margin_x}]
-set c [expr {4 * $margin_x * $margin_y - $core_needed}]
-set die_width [expr {($b + sqrt($b * $b - 4 * $aspect * $c)) / (2 * $aspect)}]
-set core_width [expr {ceil(($die_width - 2 * $margin_x) / $site_width) * $site_width}]
-set core_height [expr {ceil(($aspect * $die_width - 2 * $margin_y) / $row_height) * $row_height}]
+# The outline was set at RTL freeze from the frozen netlist's area at the starting utilization and
+# aspect ratio, and it stays as it was since, whatever the area of a later netlist.
+lassign $::env(FLOORPLAN_CORE_SIZE) core_width core_height
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 

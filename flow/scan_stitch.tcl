@@ -100,12 +100,14 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 
 # scan enable tree
-# Sinks are split in halves along the longer side until each group fits one buffer, level by level,
-# and every level is placed at the centre of its loads. The fanout limit of the cells is 8. The
-# scan enable is constant in functional timing, so repair would take the tree apart: it is marked
-# dont-touch.
+# Sinks are split along the longer side into groups as full as the fanout allows, level by level,
+# and every buffer is placed at the centre of its loads. Leaves take 8 flip-flops, the kit's fanout
+# limit, and at most 6 in the seed accumulators, so that the saturation ECO's flip-flops can join
+# the leaf of a neighbour. The scan enable is constant in functional timing, so repair would take the
+# tree apart: it is marked dont-touch.
 proc split_sinks {sinks fanout} {
-  if {[llength $sinks] <= $fanout} {
+  set count [llength $sinks]
+  if {$count <= $fanout} {
     return [list $sinks]
   }
   set xs [lmap sink $sinks { lindex $sink 0 }]
@@ -113,23 +115,38 @@ proc split_sinks {sinks fanout} {
   set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set tall [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   set sorted [lsort -integer -index [expr {$wide >= $tall ? 0 : 1}] $sinks]
-  set half [expr {[llength $sorted] / 2}]
-  concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $fanout] \
-         [split_sinks [lrange $sorted $half end] $fanout]
+  set groups [expr {($count + $fanout - 1) / $fanout}]
+  set first [expr {round(double($count) * ($groups / 2) / $groups)}]
+  concat [split_sinks [lrange $sorted 0 [expr {$first - 1}]] $fanout] \
+         [split_sinks [lrange $sorted $first end] $fanout]
 }
 
 set fanout 8
-set sinks [lmap iterm $sinks {
+set accumulator_fanout $::env(SCAN_ENABLE_ACCUMULATOR_LOADS)
+set accumulator_sinks {}
+set other_sinks {}
+foreach iterm $sinks {
   set box [$iterm getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm
-}]
+  set sink [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+  if {[string match g_seed_* [[$iterm getInst] getName]]} {
+    lappend accumulator_sinks $sink
+  } else {
+    lappend other_sinks $sink
+  }
+}
+set sinks [concat $accumulator_sinks $other_sinks]
 set tree {}
 set level 0
 while {[llength $sinks] > $fanout} {
   set master [$db findMaster [expr {$level == 0 ? "sg13g2_buf_2" : "sg13g2_buf_4"}]]
+  if {$level == 0} {
+    set groups [concat [split_sinks $accumulator_sinks $accumulator_fanout] [split_sinks $other_sinks $fanout]]
+  } else {
+    set groups [split_sinks $sinks $fanout]
+  }
   set next {}
   set index 0
-  foreach group [split_sinks $sinks $fanout] {
+  foreach group $groups {
     set buffer [odb::dbInst_create $block $master "scan_en_buffer_${level}_$index"]
     set net [odb::dbNet_create $block "scan_en_${level}_$index"]
     [$buffer findITerm X] connect $net
@@ -158,3 +175,6 @@ foreach sink $sinks {
 foreach object [concat $tree $scan_enable] {
   $object setDoNotTouch 1
 }
+
+source [file join [file dirname [info script]] tie_share.tcl]
+source [file join [file dirname [info script]] input_delay.tcl]
