@@ -181,13 +181,16 @@ ECO_RESULTS := $(BLOCK)/orfs/results/ihp-sg13g2/$(TOP)/eco
 ECO_REPORTS := $(BLOCK)/orfs/reports/ihp-sg13g2/$(TOP)/eco
 ECO_FINAL := $(ECO_BLOCK)/final/$(TOP)
 ORFS_ECO = $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco,$(ORFS))
+ECO_EXCEPT := $(ECO_BLOCK)/frozen_except.toml
+ECO_NEW_REGISTERS := g_seed_*.u_seed_accumulator.seed_saturated_reg g_seed_*.u_seed_accumulator.held_saturated_reg
 
 ECO_SOURCE_INPUTS := $(ECO_PATCHES) $(RTL_FILES) model/neman_pu_model.py model/gen_cases.py model/test_model.py \
   tb/neman_pu_tb.sv design.json
 $(STAMPS)/eco_source.sum: $(ECO_SOURCE_INPUTS) FORCE
 	$(call digest,$(ECO_SOURCE_INPUTS),$(ECO_SOURCE))
 
-# the patched sources, and a design description that names them
+# the patched sources, a design description that names them, and the frozen check's exceptions
+# until the layout exists: the new registers alone
 $(ECO_BLOCK)/design.json: $(STAMPS)/eco_source.sum
 	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
 	cp --parents $(RTL_FILES) model/neman_pu_model.py model/gen_cases.py model/test_model.py tb/neman_pu_tb.sv \
@@ -195,6 +198,8 @@ $(ECO_BLOCK)/design.json: $(STAMPS)/eco_source.sum
 	for patch in $(ECO_PATCHES); do patch -d $(ECO_SOURCE) -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; done
 	sed -e 's#"rtl/#"$(ECO_SOURCE)/rtl/#g; s#"tb/#"$(ECO_SOURCE)/tb/#g; s#"model/#"$(ECO_SOURCE)/model/#g' \
 	  $(ECO_SOURCE)/design.json > $@
+	set -f; names=$$(printf '"%s", ' $(ECO_NEW_REGISTERS)); \
+	  printf '# written by the Makefile\n[frozen]\nexcept = [%s]\n' "$${names%, }" > $(ECO_EXCEPT)
 
 eco-source: $(ECO_BLOCK)/design.json
 
@@ -216,7 +221,7 @@ $(ECO_PATCH): $(STAMPS)/eco_patch.sum
 	  $(FINAL).def $@ --inserted 'scan_out*' --mapped $(@D)/gates.v > $(@D)/patch.log 2>&1 || { tail -n 20 $(@D)/patch.log; exit 1; }
 	grep "^eco netlist" $(@D)/patch.log
 
-# the patch on the routed database, its final report and GDS
+# the patch on the routed database, its final report and GDS, and the frozen check's exceptions
 # Setup is repaired to zero slack on the flow's own extraction, which reads the block slower than
 # the sign-off does, and hold is left as the base layout has it.
 ECO_LAYOUT_INPUTS := $(ECO_PATCH) $(FINAL).gds $(ORFS_RESULTS)/6_1_fill.sdc flow/eco.tcl
@@ -227,7 +232,8 @@ $(ECO_FINAL).gds: $(STAMPS)/eco_layout.sum
 	rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS)
 	rm -rf $(ECO_REPORTS)
 	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_START=$(abspath $(FINAL)) \
-	  ECO_PATCH=$(abspath $(ECO_PATCH)) ECO_SETUP_MARGIN=0.0 > $(ECO_BLOCK)/eco.log 2>&1
+	  ECO_PATCH=$(abspath $(ECO_PATCH)) ECO_SETUP_MARGIN=0.0 ECO_EXCEPT=$(abspath $(ECO_EXCEPT)) \
+	  ECO_NEW_REGISTERS="$(ECO_NEW_REGISTERS)" > $(ECO_BLOCK)/eco.log 2>&1
 	test -f $(ECO_RESULTS)/6_1_fill.odb || { tail -n 20 $(ECO_BLOCK)/eco.log; exit 1; }
 	if [ -f $(ECO_REPORTS)/6_0_eco_congestion.rpt ]; then cp $(ECO_REPORTS)/6_0_eco_congestion.rpt $(ECO_BLOCK)/congestion.rpt; \
 	  else : > $(ECO_BLOCK)/congestion.rpt; fi

@@ -220,17 +220,33 @@ check_placement
 # cells of the base that the patch moved, resized or removed, fillers aside
 set moved 0
 set resized 0
+set changed {}
 foreach {name place} $start_places {
   set inst [$block findInst $name]
-  if {$inst eq "NULL" || [string match *fill* [dict get $original_masters $name]]} continue
+  if {[string match *fill* [dict get $original_masters $name]]} continue
+  if {$inst eq "NULL"} {
+    lappend changed $name
+    continue
+  }
   if {[list {*}[$inst getLocation] [$inst getOrient]] ne $place} {
     incr moved
     puts "eco: moved $name from $place"
+    lappend changed $name
   }
   if {[dict get $original_masters $name] ne [[$inst getMaster] getName]} {
     incr resized
+    lappend changed $name
   }
 }
+
+# The sign-off's frozen check takes its exceptions from this list: the new registers, which join
+# the base's clock leaves, by their names in the RTL, and the base cells that this script changed,
+# by their names in this build, which synthesis and repair number anew in every build.
+set stream [open $::env(ECO_EXCEPT) w]
+puts $stream "# written by flow/eco.tcl"
+puts $stream "\[frozen\]"
+puts $stream "except = \[[join [lmap name [concat $::env(ECO_NEW_REGISTERS) [lsort -unique $changed]] { format {"%s"} $name }] {, }]\]"
+close $stream
 set added 0
 foreach inst [$block getInsts] {
   if {![dict exists $start_places [$inst getName]] && ![string match *fill* [[$inst getMaster] getName]]} {

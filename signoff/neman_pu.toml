@@ -40,6 +40,11 @@ figure = "die_height_um"
 min = 1855.95
 max = 1856.0
 
+# placed cells of the base, antenna diodes included (release 1.1 had 47,785)
+[[goal]]
+figure = "placed_cells"
+max = 45000
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
@@ -51,3 +56,12 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "in test mode rst_n drives the internal reset directly past the synchronizer, and it is held high while the chains shift"
+
+# The own proof of the final netlist (make equivalence-final), shown failing at every sign-off run: two
+# output drivers trade ports in the copy's final netlist, which the proof must find not equivalent.
+[[fault]]
+name = "final_outputs_swapped"
+build = "sed -i -e 's/\\.X(out_data\\[5\\]));/.X(swapped_out_data_5));/' -e 's/\\.X(out_data\\[6\\]));/.X(out_data[5]));/' -e 's/\\.X(swapped_out_data_5));/.X(out_data[6]));/' build/neman_pu/final/neman_pu.v"
+command = "make -o build/neman_pu/final/neman_pu.gds equivalence-final THREADS=4"
+says = "equivalence: functional differs"
+needs = ["$build/neman_pu/final/neman_pu.v", "$build/neman_pu/synth/stages/*.v"]

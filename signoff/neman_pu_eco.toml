@@ -1,4 +1,4 @@
-include = ["signoff/neman_pu.limits.toml", "signoff/power_sources.toml"]
+include = ["signoff/neman_pu.limits.toml", "signoff/power_sources.toml", "$build/neman_pu/eco/frozen_except.toml"]
 design = "$build/neman_pu/eco/design.json"
 
 [[macro]]
@@ -52,11 +52,7 @@ max = 15
 [frozen]
 start = "$build/neman_pu/final/neman_pu.def"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["g_seed_*.u_seed_accumulator.seed_saturated_reg", "g_seed_*.u_seed_accumulator.held_saturated_reg",
-          "_35610_", "_35611_", "_35612_", "_35613_", "_35627_", "_35628_", "_35642_", "_35643_", "_35644_",
-          "_35659_", "_35677_", "_35693_",
-          "u_event_store.read_data_65_reg", "rebuffer15218"]
-reason = "the twelve flag flip-flops join the accumulators' clock leaves; the twelve gates listed by number formed the base revision's threshold pass and drive nothing once the patch has taken over their loads, so the patch removes them; the last two were resized by the patch's setup repair and moved by at most a few sites"
+reason = "the twelve flag flip-flops join the accumulators' clock leaves; the base cells that the ECO script changes are the gates of the base revision's threshold pass, which drive nothing once the patch has taken over their loads and are removed, and any cell that the patch's setup repair resizes or moves; the ECO script lists them in frozen_except.toml of its build, by their names in that build, and the cells_added and cells_moved goals bound them"
 
 [[crossing]]
 scheme = "reset"
@@ -69,3 +65,12 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "in test mode rst_n drives the internal reset directly past the synchronizer, and it is held high while the chains shift"
+
+# The ECO's own proof (make equivalence-eco), shown failing at every sign-off run: the base revision's
+# final netlist stands in the copy for the ECO's, and lacks the saturation logic of the ECO's sources.
+[[fault]]
+name = "eco_netlist_without_eco"
+build = "cp build/neman_pu/final/neman_pu.v build/neman_pu/eco/final/neman_pu.v"
+command = "make -o build/neman_pu/eco/final/neman_pu.gds equivalence-eco THREADS=4"
+says = "equivalence: functional differs"
+needs = ["$build/neman_pu/final/neman_pu.v", "$build/neman_pu/eco/final/neman_pu.v", "$build/neman_pu/eco/synth/stages/*.v"]
