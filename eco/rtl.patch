@@ -41,7 +41,7 @@ diff --git a/rtl/jet_builder.sv b/rtl/jet_builder.sv
    output logic                beat_valid,
    output logic                beat_last,
    output logic [63:0]         beat_data
-@@ -68,6 +70,8 @@
+@@ -71,6 +73,8 @@
    logic [2:0]       high_row;
    logic [15:0]      low_et;
    logic [15:0]      high_et;
@@ -50,7 +50,7 @@ diff --git a/rtl/jet_builder.sv b/rtl/jet_builder.sv
    logic [31:0]      low_word;
    logic [31:0]      high_word;
  
-@@ -105,6 +109,7 @@
+@@ -108,6 +112,7 @@
    // accumulator control; word j of the re-read is in the broadcast stage after edge 27+j
    assign seed_load = sched[26];
    assign broadcast_valid = |sched[44:27];
@@ -58,16 +58,16 @@ diff --git a/rtl/jet_builder.sv b/rtl/jet_builder.sv
  
    always_comb begin
      broadcast_index = '0;
-@@ -151,7 +156,7 @@
+@@ -154,7 +159,7 @@
    // threshold, then slot s takes the seed with s passing seeds ahead of it
    always_comb begin
      for (int seed = 0; seed < SEEDS; seed++) begin
--      jet_pass[seed] = jet_valid[seed] & ({2'b0, jet_et[seed]} >= threshold);
-+      jet_pass[seed] = jet_valid[seed] & (({2'b0, jet_et[seed]} >= threshold) | held_saturated[seed]);
+-      jet_over[seed] = {2'b0, jet_et[seed]} >= threshold;
++      jet_over[seed] = ({2'b0, jet_et[seed]} >= threshold) | held_saturated[seed];
+       jet_pass[seed] = jet_valid[seed] & jet_over[seed];
      end
      for (int seed = 0; seed < SEEDS; seed++) begin
-       passed_before[seed] = '0;
-@@ -199,22 +204,27 @@
+@@ -203,22 +208,27 @@
      high_row = '0;
      low_et = '0;
      high_et = '0;
@@ -172,7 +172,7 @@ diff --git a/rtl/seed_accumulator.sv b/rtl/seed_accumulator.sv
  );
  
    logic        accumulate_clk;
-@@ -23,6 +26,8 @@
+@@ -24,6 +27,8 @@
    logic [11:0] even_band;
    logic [11:0] odd_band;
    logic [13:0] sum_next;
@@ -181,17 +181,17 @@ diff --git a/rtl/seed_accumulator.sv b/rtl/seed_accumulator.sv
  
    clock_gate u_accumulate_gate (
      .clk         (clk),
-@@ -40,6 +45,9 @@
+@@ -45,6 +50,9 @@
    assign odd_band = band_sum[96+12*seed_row +: 12];
    assign sum_next = jet_sum + ({2'b0, even_band} & {14{take_even}}) + ({2'b0, odd_band} & {14{take_odd}});
  
 +  // seed element in lane 8*col[0]+row of word col/2+1, which the read registers hold while word col/2 is broadcast
-+  assign seed_pick = broadcast_valid & (word_offset == 5'd0) & element_saturated[{seed_col[0], seed_row}];
++  assign seed_pick = word_match[0] & element_saturated[{seed_col[0], seed_row}];
 +
    always_ff @(posedge accumulate_clk or negedge rst_n) begin
      if (!rst_n) begin
        seed_valid <= 1'b0;
-@@ -58,4 +66,16 @@
+@@ -63,4 +71,16 @@
      end
    end
  

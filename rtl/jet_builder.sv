@@ -44,7 +44,10 @@ module jet_builder #(
   logic [4:0]       jet_col [SEEDS];
 
   // threshold and jet list in rank order at edge 47
-  logic [SEEDS-1:0] jet_pass;
+  // Each seed's threshold compare and pass are kept as nets of their own, so that a change of the
+  // threshold rule can take over the pass's loads and leave the jet-list compaction behind it as it is.
+  (* keep *) logic [SEEDS-1:0] jet_over;
+  (* keep *) logic [SEEDS-1:0] jet_pass;
   logic [3:0]       passed_before [SEEDS];
   logic [SEEDS-1:0] list_pick [SEEDS];
   logic [3:0]       list_index_new [SEEDS];
@@ -151,7 +154,8 @@ module jet_builder #(
   // threshold, then slot s takes the seed with s passing seeds ahead of it
   always_comb begin
     for (int seed = 0; seed < SEEDS; seed++) begin
-      jet_pass[seed] = jet_valid[seed] & ({2'b0, jet_et[seed]} >= threshold);
+      jet_over[seed] = {2'b0, jet_et[seed]} >= threshold;
+      jet_pass[seed] = jet_valid[seed] & jet_over[seed];
     end
     for (int seed = 0; seed < SEEDS; seed++) begin
       passed_before[seed] = '0;

@@ -18,6 +18,7 @@ module seed_accumulator (
 
   logic        accumulate_clk;
   logic [4:0]  word_offset;
+  (* keep *) logic [2:0] word_match;
   logic        take_even;
   logic        take_odd;
   logic [11:0] even_band;
@@ -32,9 +33,13 @@ module seed_accumulator (
   );
 
   // five columns from col-2 span three words, the first of them word col/2
+  // The match of each word is kept as a net of its own, so that a change can pick from the seed's words.
   assign word_offset = broadcast_index - {1'b0, seed_col[4:1]};
-  assign take_even = broadcast_valid & ((word_offset == 5'd1) | (word_offset == 5'd2) | ((word_offset == 5'd0) & ~seed_col[0]));
-  assign take_odd = broadcast_valid & ((word_offset == 5'd0) | (word_offset == 5'd1) | ((word_offset == 5'd2) & seed_col[0]));
+  assign word_match[0] = broadcast_valid & (word_offset == 5'd0);
+  assign word_match[1] = broadcast_valid & (word_offset == 5'd1);
+  assign word_match[2] = broadcast_valid & (word_offset == 5'd2);
+  assign take_even = word_match[1] | word_match[2] | (word_match[0] & ~seed_col[0]);
+  assign take_odd = word_match[0] | word_match[1] | (word_match[2] & seed_col[0]);
 
   assign even_band = band_sum[12*seed_row +: 12];
   assign odd_band = band_sum[96+12*seed_row +: 12];
