@@ -91,9 +91,13 @@ proc eco_connect {name pin reference} {
     utl::error FLW 953 "eco: base cell $name not found"
   }
   set iterm [$inst findITerm $pin]
-  if {[$iterm getNet] ne "NULL"} {
-    touch [$iterm getNet]
+  set net [$iterm getNet]
+  if {$net ne "NULL"} {
+    touch $net
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
     $iterm disconnect
+    $net setDoNotTouch $held
   }
   join_net $iterm [reference_net $reference]
 }

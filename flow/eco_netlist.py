@@ -708,6 +708,9 @@ def main():
     used = set()
     leaf_sinks = {}
     stitched = []
+    # scan-enable leaves, by the buffers of the tree's last level
+    enable_loads = {net: len(base.loads[net]) for net, (inst, pin) in base.driver.items()
+                    if inst.startswith('scan_en_buffer_0_')}
     for name, gate in sorted(gates.items()):
         point = place[name]
         leaves = clock_leaves(base, library, gate)
@@ -730,7 +733,14 @@ def main():
         chain_length[chain_of[neighbour]] += 1
         master, pins = base.instances[neighbour]
         items[name]['pins']['SCD'] = ('base', [pins['SCD']])
-        items[name]['pins']['SCE'] = ('base', [pins['SCE']])
+
+        # The scan enable comes from the nearest scan-enable leaf with room under the fanout limit.
+        open_enables = [net for net, count in enable_loads.items() if count < MAX_FANOUT]
+        if not open_enables:
+            raise SystemExit('eco netlist: every scan-enable leaf has 8 loads')
+        enable = min(open_enables, key=lambda net: distance(centre(base, locations, net), point))
+        enable_loads[enable] += 1
+        items[name]['pins']['SCE'] = ('base', [enable])
         stitched.append((neighbour, 'SCD', ('new', items[name]['pins']['Q'][1])))
     if max(chain_length.values()) - min(chain_length.values()) > 1:
         raise SystemExit('eco netlist: the scan chains differ by more than one flip-flop')
