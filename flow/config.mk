@@ -73,6 +73,7 @@ export INPUT_DELAY_CELL = sg13g2_dlygate4sd2_1
 # that had slack to spare.
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.15
+export PLACE_SETUP_SLACK_MARGIN = 0.25
 
 # clock tree
 # cts.tcl places the trunk and its taps and builds the trees below them. Leaves take at most 8
