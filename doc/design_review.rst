@@ -6,7 +6,9 @@ concrete case worked through the plan, and the plan was fixed as the table says.
 bench run (by its ``test=`` argument) or the layout run that covers the fault. Where that run does not exist
 yet, the table says that it is still to come. Work that changes the architecture is reviewed in the same way,
 and its faults are added as new rows. DR12 comes from a later review of the specification, DR13 from
-the review of a change to the broadcast stage, and DR14 and DR15 from a second review of the plan.
+the review of a change to the broadcast stage, DR14 and DR15 from a second review of the plan, and DR16
+to DR20 from the review of the power and area recovery of release 1.2 (*Neman-PU plan*, section Power and
+area recovery), which was read against the built RTL before any change.
 
 .. list-table::
    :header-rows: 1
@@ -166,3 +168,48 @@ the review of a change to the broadcast stage, and DR14 and DR15 from a second r
        (*Neman-PU plan*, section Saturation ECO).
      - ``test=saturation`` of the patched bench, events 13 to 16, back to back with only the first or only
        the second saturated (*Neman-PU verification plan*, section Saturation ECO runs).
+   * - DR16
+     - The input data registers load at every edge, and in_valid reaches the pins in the same cycle as the
+       data. A gate with an enable registered one edge ahead is still closed at edge 0 after an idle cycle,
+       so word 0 of such an event would be the previous event's word 17, in the bank and in the window unit,
+       and a configuration packet after an idle cycle would be staged stale.
+     - high
+     - The input data registers stay ungated (about 0.13 mW). The staging registers of the configuration are
+       gated by the packet decode of the registered pins, which is their hold multiplexer's select, so the
+       gate passes the edge after the packet's cycle.
+     - ``test=dr16``, events that start after 1, 2 and several idle cycles, each with a word 0 whose loss
+       moves a jet or rho, and a packet to every address after idle cycles. The locked workload starts
+       events and sends packets after idle cycles too.
+   * - DR17
+     - With the window unit gated at edges 1 to 18, the candidates of columns 28 to 31, formed at edges 19
+       and 20, are lost, the seed list merges a held candidate twice, and the live histograms take columns 28
+       and 29 twice and 30 and 31 never.
+     - high
+     - Each register group of the window unit has a gate on its own load edges from the RTL: column sums 1 to
+       18, last column 2 to 19, odd and next sums 3 to 19, even sums and comparisons 4 to 20, candidates 5 to
+       20. The valid flags stay on the unit's gate, edges 1 to 24, so that they clear after the event.
+     - ``test=dr17``, maxima in columns 26 to 31, alone and together, at the full rate and in an isolated
+       event, with every jet and rho checked.
+   * - DR18
+     - The live counts are cumulative, so nearly every count changes at every data edge from 5 to 20. A
+       per-bin gate closes only where the schedule already closes the unit's gate, and needs compares of its
+       own, whose glitches the power figure does not count.
+     - medium
+     - One scheduled gate for the live histograms, at edge 2 and edges 5 to 20. Every other gate's enable is
+       an OR of schedule bits or a select that the design already has.
+     - The power report's table by register group before and after (run records R13 and R16).
+   * - DR19
+     - The scan-enable tree was built by halving about 5,040 loads into leaves of 4 or 5 (1,170 buffers). Packed
+       to the kit's fanout of 8, a leaf that an ECO flip-flop joins would carry 9 loads, which the floorplan
+       check rejects and the fanout limit forbids, and the ECO has 28 cells to spare.
+     - medium
+     - Leaves are packed to 8 loads, and to at most 6 in the seed accumulators, so that the ECO's flip-flops
+       can join them. The ECO's power counts against the same power goal.
+     - The ECO run's floorplan check and its cell count against its limit.
+   * - DR20
+     - A budget of 42,000 cells after layout needed 4,660 fewer. Tie sharing gives about 2,080, scan-enable
+       packing about 450, and the recovery itself adds gates, enable logic and hold cells.
+     - medium
+     - 45,000 placed cells in the base (47,785 in release 1.1, antenna diodes included), as a goal of its
+       sign-off configuration. The idle bank's DIN is held only where its gain outweighs its 512 gates.
+     - The release runs' placed_cells figure.

@@ -158,13 +158,13 @@ and sends its beats, the next starts its second pass and a third is arriving.
      - bank mux selected
      - event store
    * - 25 to 42
-     - re-read, word *k* at edge 25 + *k*
+     - re-read, word *k* at edge 25 + *k* if a seed's window uses it
      - event store
    * - 25 to 24 + SEEDS (30)
      - window positions and bins of one seed an edge registered for removal
      - density unit
    * - 26 to 43
-     - read data registered in the channels
+     - read data registered in the channels, for the words read
      - event store
    * - 26 to 25 + SEEDS (31)
      - window positions removed from the histogram copy
@@ -173,7 +173,7 @@ and sends its beats, the next starts its second pass and a third is arriving.
      - seed positions loaded into the accumulators, sums cleared
      - accumulators
    * - 27 to 44
-     - band sums of word *k* at edge 27 + *k*
+     - band sums of word *k* at edge 27 + *k*, for the words read
      - event store
    * - 28
      - copy 3 taken from copy 1
@@ -210,9 +210,17 @@ one edge before the next event loads them at edge 48. The seed list is final at 
 edge 24, which is edge 3 of an event that starts 21 edges later, so the list is emptied at edge 4. Spare
 cycles under the latency limit can only be spent after the accumulation.
 
-The median stage is laid out for up to 10 seeds. Its median bins and products are registered at every edge
-of its clock, so they are final one and two edges after the last removal (edges 36 and 37 at SEEDS = 10),
-and the results are taken at edge 41 whatever SEEDS is.
+The median stage is laid out for up to 10 seeds. Its median bins and products are registered once, one and
+two edges after the last removal (edges 36 and 37 at SEEDS = 10), and the results are taken at edge 41
+whatever SEEDS is.
+
+The re-read reads only the words that some seed's window uses. A seed in column *c* uses words *c* div 2 to
+*c* div 2 + 2, so the word mask is formed from the final seed list and loaded into the staging register at
+edge 24 together with the seeds, not from the live list, which empties at edge 4 of the next event. The
+mask is exact at the phi wrap, where a seed in column 0 or 31 uses word 0 or 17, and the rows of a seed do
+not enter it. A word outside the mask leaves both banks disabled at its edge, and the read registers and
+the band sums keep their values, which no accumulator takes, since no seed's window uses that word. Six
+seeds whose word ranges do not overlap use all 18 words, and fewer or overlapping seeds use fewer.
 
 Window removal takes the seeds in rank order and skips a position that a seed of lower rank has already
 removed. Each position is removed at the bin that its seed entry carries from the maximum test, so a window
@@ -425,12 +433,13 @@ Clock gates
 
 The clock gates are sg13g2_slgcp_1 cells behind clock_gate, with the test enable on scan_en, so every gate
 is open in mode shift. A gate latches its enable in the low phase of clk and passes the next rising edge.
-The enables come from the schedule bus, so they follow every accepted start and, for a dropped slot, stop at
-the break. Each is a register output: either a bit of sched from 1 up, or a register that takes the OR of a
-range of bits one edge ahead. The window gate must pass edge 1, so its enable is registered at edge 0,
-before sched[0] exists, and the enable register also decodes a start word at the pins. The list and live
-gates, whose enable registers take sched[22:0], pass edge 2 first. There are 11 gates and one
-more for each seed accumulator, 17 at SEEDS = 6.
+Each register group has a gate of its own that opens on the edges at which the group loads a value that is
+used, read from the RTL, so the gates follow every accepted start and, for a dropped slot, stop at the
+break. Most enables are an OR of schedule bits, which are registers, so an enable for edge *k* takes
+sched[*k*-1]. The others are registers or selects that the design already has: the window gate's enable
+register, which also decodes a start word at the pins so that it passes edge 1, the packet decode of the
+registered pins for the configuration staging register, the read strobe for the read registers and the band
+sums, and the accumulate enable. There are 25 gates and one more for each seed accumulator, 31 at SEEDS = 6.
 
 .. list-table::
    :header-rows: 1
@@ -441,46 +450,101 @@ more for each seed accumulator, 17 at SEEDS = 6.
      - registers
      - enable
      - edges
+   * - stage
+     - input_stage
+     - configuration staging register
+     - packet decode, or reset
+     - at a packet
+   * - event
+     - input_stage
+     - copy 1 and event number
+     - sched[17]
+     - 18
    * - window
      - window_unit
-     - bin_shift copy, column and 3 x 3 sums, bins, comparisons, candidates, histogram valid
+     - bin_shift copy, candidate and histogram valid flags
      - register, from the pins and sched[22:0]
      - 1 to 24
+   * - column
+     - window_unit
+     - column sums
+     - sched[17:0]
+     - 1 to 18
+   * - last
+     - window_unit
+     - previous column sums
+     - sched[18:1]
+     - 2 to 19
+   * - odd
+     - window_unit
+     - odd and next 3 x 3 sums and their bins
+     - sched[18:2]
+     - 3 to 19
+   * - even
+     - window_unit
+     - even sums and bins, previous bins, comparisons
+     - sched[19:3]
+     - 4 to 20
+   * - cand
+     - window_unit
+     - candidate sums, positions and window bins
+     - sched[19:4]
+     - 5 to 20
    * - list
      - seed_sorter
      - seed list
-     - register, sched[22:0]
-     - 2 to 24
+     - sched[3], sched[20:5]
+     - 4, 6 to 21
    * - stage
      - seed_sorter
-     - staging register
+     - staging register, word mask of the re-read
      - sched[23]
      - 24
    * - live
      - density_unit
      - live histograms
-     - register, sched[22:0]
-     - 2 to 24
+     - sched[1], sched[19:4]
+     - 2, 5 to 20
    * - config
      - density_unit
      - copy 2
      - sched[20]
      - 21
-   * - median
+   * - remain
      - density_unit
-     - histogram copy, window positions and bins, median bins, products
-     - register, sched[39:20]
-     - 22 to 41
+     - histogram copy
+     - sched[21], sched[30:25]
+     - 22, 26 to 31
+   * - keep
+     - density_unit
+     - window positions and bins of one seed
+     - sched[29:24]
+     - 25 to 30
+   * - level
+     - density_unit
+     - median bins
+     - sched[31]
+     - 32
+   * - product
+     - density_unit
+     - products
+     - sched[32]
+     - 33
    * - result
      - density_unit
      - rho2 registers, subtraction terms
      - sched[40]
      - 41
-   * - broadcast
+   * - read, one per channel
+     - event_store
+     - read registers of the channel
+     - read strobe, registered
+     - 26 + *j* for each word *j* read
+   * - band
      - event_store
      - band sums
-     - accumulate_enable, register, sched[45:25]
-     - 27 to 47
+     - read strobe, registered twice
+     - 27 + *j* for each word *j* read
    * - accumulate
      - seed_accumulator, one each
      - position, valid bit, 5 x 5 sum
@@ -502,50 +566,57 @@ more for each seed accumulator, 17 at SEEDS = 6.
      - OR of beat, acknowledgement, status, queue held and out_valid
      - as needed
 
-The output gate is the one exception to a registered enable. Acknowledgement and status words are decoded
-from the registered pins in the cycle before they enter the queue, and a registered enable would delay them
-by an edge, so its enable is the OR of the event beat, the acknowledgement, the status word, a non-empty
-queue and out_valid. The last term opens the gate for one edge after the last word, which clears out_valid,
-out_last and out_data.
+The edges of the level, product, keep and remain gates are those of six seeds; each moves by one edge for
+each further seed. The median bins and products are registered once, after the last removal, and hold
+their values to the result registers at edge 41. The window unit's valid flags stay on the unit's own gate,
+so that they are cleared at the edges after the event (DR17). The staging register of the configuration is
+gated by the packet decode of the registered pins, which arrives in the cycle before the edge that loads
+it, and its gate is also open in reset, so that simulation applies its reset values whether or not rst_n
+has an edge. The output gate opens for one edge after the last word, which clears out_valid, out_last and
+out_data.
 
-At the full event rate the windows of consecutive events overlap or abut for the window, list, live,
-broadcast, accumulate and copy gates, which then never close. The median gate closes at edge 42 of every
-event, and the stage, config, result and jet gates open for one to three edges in 21. The input stage with the
-schedule bus, the configuration registers and copy 1, the enable registers, the bank selects, the read
-registers in the channels, the SRAM clock pins and the reset synchronizer run on the ungated clock. The
-channels stay ungated so that the SRAM clock pins and the read registers share ungated leaves. A register
-loaded at one edge either has a gate of its own for that edge (the staging register, copy 2, the rho2
-registers and the subtraction terms) or keeps a load enable under a wider gate (the window unit's bin_shift,
-copy 3, the accumulators, the seed copy and the jet list).
+At the full event rate the windows of consecutive events overlap, so a gate of the window unit closes for
+two to five edges in 21, the list and live gates for four, and the accumulate and copy gates never. The
+histogram copy is clocked at 7 edges in 21, the median bins and products at one, and the read registers and
+band sums only at the words that the re-read takes. The input data registers, the schedule bus, the framing
+registers, the enable registers, the bank selects, the SRAM clock pins and the reset synchronizer run on
+the ungated clock. The input data registers stay ungated because in_valid arrives at the pins in the same
+cycle as the data (DR16).
 
 Clock structure
 ~~~~~~~~~~~~~~~
 
-The sinks are the 5,022 scan flip-flops, the eight SRAM clock pins and the 17 clock gates. A trunk of 22
+The sinks are the 5,039 scan flip-flops, the eight SRAM clock pins and the 31 clock gates. A trunk of
 sg13g2_buf_16 buffers is placed before clock-tree synthesis, and its nets carry a non-default rule of twice
 the width and twice the spacing. From the clk pin it runs north to the middle height of the south region and
 across to the middle of the west strip, then east across the south region to the middle of the east strip,
 and from both of these points north up the strips to the middle height of the channels. A repeater is
 placed wherever a leg would be longer than 400 µm.
 
-Ten of the buffers are taps. The south region has one in each half, at the mean position of the sinks of
-that half. Each channel has one at either end, 10 µm outside the SRAM halo on the channel's centre line, and
-it takes the sinks of the strips and channels on its side of the stack's middle that lie nearer to this
-channel than to any other. The two SRAM clock pins of a channel, which sit at the middle of the pin edge, go
-to its west tap.
+Some of the buffers are taps. The south region has one in each half, at the mean position of the sinks of
+that half. Each channel has one at either end where there are sinks for it, 10 µm outside the SRAM halo on
+the channel's centre line, and it takes the sinks of the strips and channels on its side of the stack's
+middle that lie nearer to this channel than to any other. The two SRAM clock pins of a channel, which sit
+at the middle of the pin edge, have a tap of their own beside the west one. With the read registers behind
+a gate in each channel, the layout of release 1.2 has 12 taps.
 
-Each clock gate is moved to the centre of its registers before the trees are built. The 17 gated trees are
+Each clock gate is moved to the centre of its registers before the trees are built. The 31 gated trees are
 built first, with at most 6 sinks on a leaf in the accumulators and at most 8 elsewhere, and are then held
 as built, so that the trees below the taps take the delay behind every gate into account. The trees below
 the taps follow, with at most 8 sinks on a leaf. Every tree is built to a skew target of 0.1 ns. The taps
 are then balanced: each tap whose sinks are early gets a chain of sg13g2_buf_2 in front until the middle
-of its arrivals lies within half a buffer delay of the latest tap's. From then on the whole clock network
+of its arrivals lies within half a buffer delay of the latest tap's, or, for an SRAM tap, of 0.3 ns ahead of
+it at the slow corner. From then on the whole clock network
 is held through timing repair. The trunk and the upper levels of the trees are
 routed on Metal4 and Metal5.
 
 Insertion delay must stay at or below 2.7 ns, matching the other slices, and skew at or below 0.6 ns at the
-slow corner over every sink. The SRAM clock pins count as sinks and are balanced with the registers, not
-skewed. The figures of the routed block are given in section Timing budgets.
+slow corner over every sink. The SRAM clock pins count as sinks. They are clocked about 0.3 ns ahead of the
+registers at the slow corner and about 0.1 ns at the fast corner. An SRAM holds its data input 0.31 ns after its
+clock at the fast corner, so the input registers' data reached the SRAMs through delay cells when the clocks
+were balanced, and the read data, the longest path of the block, now starts that much earlier. The SRAM
+inputs lose the same time, from a budget of several nanoseconds. The figures of the routed block are given
+in section Timing budgets.
 
 Reset and scan
 --------------
@@ -566,7 +637,11 @@ leaving mode shift always starts the block from reset.
 Every flip-flop apart from the two of the synchronizer is an sg13g2_sdfrbp scan flip-flop, with its reset
 input tied inactive where the register is not reset. The synchronizer flip-flops are kept off the chains.
 There are eight chains, scan_in[7:0] to scan_out[7:0], balanced to within one flip-flop and stitched in
-placement order after global placement. With about 5,020 flip-flops a chain holds about 628, and a load takes
+placement order after global placement. Once the clock tree is built, each chain keeps its flip-flops but
+visits them leaf by leaf, so that most shift paths join two flip-flops of one clock leaf and need no hold
+repair. The scan enable reaches the flip-flops through a tree of buffers built with the chains, whose leaves
+take 8 flip-flops, the kit's fanout limit, and at most 6 in the seed accumulators, so that the saturation
+ECO's flip-flops can join them. With about 5,040 flip-flops a chain holds about 630, and a load takes
 about 12.6 µs at 20 ns. The RTL declares the scan ports and ties scan_out low until the chains are stitched.
 In mode shift every port has a budget of 30% of the scan_clk period (6 ns).
 
@@ -790,8 +865,10 @@ SRAM write
 At the slow corner the SRAM inputs have setup times below zero but need up to 1.05 ns of hold on A_DIN and
 0.85 ns on A_ADDR (0.41 ns and 0.34 ns at the fast corner). Paths into the SRAMs therefore need about 1.1 ns
 of minimum delay at the slow corner, plus any skew between the launching register and the SRAM clock pin.
-The write data cover part of this with their wire up the west strip. Hold repair makes up the rest, and
-the whole of it for the address and enables from the bank control.
+The write data cover part of this with their wire up the west strip. Since release 1.2 the SRAM clock pins
+are clocked about 0.3 ns ahead of the registers at the slow corner and 0.1 ns at the fast corner (section
+Clock structure), which covers much of the rest. Hold repair makes up what is left, and the read path gains
+the same time.
 
 Repair works from placement estimates until the routed block is repaired once more on extracted wires,
 so its margins cover the difference between those estimates and the sign-off's extraction. It was
@@ -938,6 +1015,34 @@ word, at a gap) and gives one. *Neman-PU interface*, section Message queue, boun
 words with *B* = 1 + ceil(SEEDS / 2) beats an event. At SEEDS = 6 *B* is 4 and the bound is 10 words, which
 leaves six spare. At SEEDS = 10 the bound would be 14.
 
+Power and area
+--------------
+
+Release 1.1 drew 81.12 mW on the bench's workload at the typical corner and had 47,793 placed cells (run
+record *R13 power and area of the release 1.1 base*). The sign-off's power figure takes toggles and the SRAMs'
+state conditions from the workload, treats the SRAM's pins as independent and leaves glitches out. Of the
+81.12 mW, the SRAMs took 34.65 mW, the flip-flops 28.15 mW (18.9 mW of it at clock edges without a change
+of data), the clock tree 11.6 mW and the other cells 6.7 mW. Release 1.2 keeps the function, the schedule,
+the clock, the ports and the outline, and has a budget of 75.0 mW on both revisions and 45,000 placed cells
+in the base, antenna diodes included and fill not. The changes, in order of their gain:
+
+- The re-read reads only the words that some seed's window uses (section Schedule). On the workload each
+  SRAM is read 684 or 666 times in place of 1,008. By the Liberty energies (read 39.05 pJ, write 50.50 pJ,
+  idle edge 0.25 pJ) that is 5.96 mW less over the eight SRAMs, and the sign-off's figure for the SRAMs fell
+  by 5.37 mW. The wrapper's pins are those of release 1.1, so the gain comes from the reads alone.
+- Each register group has a clock gate on its own load edges (section Clock gates). The histogram copy,
+  the read registers, the band sums and the median stage gained most. The register clock fell from 18.9 mW
+  to 13.5 mW and the lowest levels of the tree with it.
+- Layout adds fewer cells at their causes: tie cells shared by up to 8 pins, scan-enable leaves packed to 8
+  loads, chains ordered by clock leaf, a delay cell as the port buffer of each element input, the SRAM clock
+  pins ahead of the registers, and lower repair margins at the tree stage, which the routed repair then
+  completes on extracted wires (run record *R15 closure of release 1.2*).
+
+The idle bank's A_DIN pins follow the write data, and each toggle costs 0.22 pJ rising and 0.10 pJ falling
+whether the SRAM is enabled or not. Holding them still while the bank is not written would save about
+0.5 mW (0.87 mW of DIN toggles, of which the idle bank takes a little over half), at the cost of 512 gates
+and their wires in the channels, against a cell budget with about 200 cells to spare. It is not done.
+
 Saturation ECO
 --------------
 
@@ -1010,6 +1115,9 @@ net of the new netlist whose values equal those of a base net is taken from the 
 flip-flops held at zero the revision behaves as the base, so a changed net that then equals a base net is
 that net's new version. The first such nets after the new flip-flops, the threshold pass of each seed, are
 built anew and take over the loads of their base nets, which keeps the jet-list compaction behind them.
+Synthesis keeps each seed's threshold compare and pass, and each accumulator's word match, as nets of their
+own (``keep`` in the RTL), so that every rebuild of the base has the nets that the patch cuts at and reuses.
+The RTL patch sets the compare, so the pass behind it and the compaction behind the pass stay as they are.
 Each other changed register input, the 32 ET bits of the two beat words, becomes its base net ORed with one
 net of the new netlist. The sign-off's equivalence check then proves the layout's netlist against the new
 RTL.
@@ -1031,29 +1139,19 @@ report and GDS as the variant eco.
    :header-rows: 1
    :widths: 80 20
 
-   * - part, as built in run R08
-     - cells
-   * - lane flags with their buffers (16 x 6)
-     - 96
-   * - picks, five multiplexers and two row buffers a seed
-     - 42
-   * - word match, capture and held flag logic
-     - 38
-   * - threshold pass of each seed
-     - 16
-   * - ET bits of the beat words and their flag selects
-     - 56
-   * - fan-out buffers
-     - 10
-   * - flip-flops
-     - 12
-   * - added
-     - 270
+The patch of release 1.2 (run record *R15 closure of release 1.2*) has 260 gates and 12 flip-flops: the
+lane flags with their buffers, the picks, the capture and held flag logic with the word match taken from the
+accumulators, the threshold pass of each seed, the ET bits of the beat words with their flag selects, and 12
+fan-out buffers. Setup repair added 12 cells and resized 2 base cells, none moved, and the 6 gates of the
+base's threshold pass that the patch leaves without loads are removed. Added and moved cells come to 284
+against the limit of 300. The new flip-flops go into the shortest scan chains, one ahead of each chosen
+neighbour, which leaves every chain at 631 or 632 flip-flops, and each takes the nearest scan-enable leaf
+with room under the fanout limit of 8; the accumulators' leaves carry at most 6 loads for them (DR19).
 
-Setup repair resized five base cells, two of which moved by a few sites, and 12 gates of the base's
-threshold pass drive nothing after the patch and are removed. Added and moved cells come to 272 against
-the limit of 300. The new flip-flops go into the shortest scan chains, one ahead of each chosen neighbour,
-which leaves every chain at 629 flip-flops.
+The frozen check's exceptions are the new flip-flops by their names in the RTL and the base cells that the
+ECO script changed, which synthesis and repair name anew in each build. The script writes the latter into
+``frozen_except.toml`` of its build, which the ECO's sign-off configuration includes; the goals on added and
+moved cells bound them.
 
 The ECO is a script on the routed database of the base revision, with the RTL change as a patch. The result
 is proved equivalent to the patched RTL and signed off again with the same limits. The patched bench adds
