@@ -210,14 +210,17 @@ $(ECO_NETLIST): $(STAMPS)/eco_synth.sum
 	$(call synthesize,$(ECO_BLOCK)/synth,$(TOP),$(ECO_RTL_FILES),constraints/func.sdc)
 
 # new and changed logic against the final base netlist, with the flags' own gates
+# Python orders its sets by a hash that changes from run to run, and with it the order of the patch's
+# lines, in which the ECO script creates cells and nets, and with that the ECO's route. A fixed hash
+# seed makes the patch and the route repeat.
 ECO_PATCH_INPUTS := $(ECO_NETLIST) $(FINAL).v $(FINAL).def flow/eco_map.py flow/eco_netlist.py
 $(STAMPS)/eco_patch.sum: $(ECO_PATCH_INPUTS) FORCE
 	$(call digest,$(ECO_PATCH_INPUTS),)
 
 $(ECO_PATCH): $(STAMPS)/eco_patch.sum
 	mkdir -p $(@D)
-	python3 flow/eco_map.py $(ECO_NETLIST) $(@D)/gates.v
-	python3 flow/eco_netlist.py $(FINAL).v $(ECO_NETLIST) $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	PYTHONHASHSEED=0 python3 flow/eco_map.py $(ECO_NETLIST) $(@D)/gates.v
+	PYTHONHASHSEED=0 python3 flow/eco_netlist.py $(FINAL).v $(ECO_NETLIST) $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 	  $(FINAL).def $@ --inserted 'scan_out*' --mapped $(@D)/gates.v > $(@D)/patch.log 2>&1 || { tail -n 20 $(@D)/patch.log; exit 1; }
 	grep "^eco netlist" $(@D)/patch.log
 
