@@ -1135,10 +1135,6 @@ routes the changed nets incrementally, extracts, repairs setup to zero slack on 
 routes what repair changed, and puts back fillers and supplies. The result goes through the flow's final
 report and GDS as the variant eco.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 80 20
-
 The patch of release 1.2 (run record *R15 closure of release 1.2*) has 260 gates and 12 flip-flops: the
 lane flags with their buffers, the picks, the capture and held flag logic with the word match taken from the
 accumulators, the threshold pass of each seed, the ET bits of the beat words with their flag selects, and 12

@@ -110,8 +110,10 @@ or changes no value that reaches a port and only adds clock edges or SRAM reads,
        from before that edge
    * - cfg_pin not reset
      - a packet is decoded only once ready_seen is high, two edges after reset, when cfg_pin has been loaded
-       from the pin The netlists are checked by the equivalence of the placed netlist
-with the RTL, by the scan shift simulation of the chains and by the four-state reset simulation.
+       from the pin
+
+The netlists are checked by the equivalence of the placed netlist with the RTL, by the scan shift
+simulation of the chains and by the four-state reset simulation.
 
 The sign-off's rtl check compares the final netlist with the RTL register by register. It proves all but
 some bits of arithmetic registers, which it leaves to random cycles, and the count changes from run to run.

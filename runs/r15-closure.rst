@@ -5,8 +5,8 @@ These runs took the recovered RTL (commit 8a12813 and the bench after it) throug
 change at a time, each in a build of its own at 8 threads, and judged the base layouts with the sign-off
 command's groups size, placement, power, slack, clocks and electrical (``signoff run ... --only``). They
 decided the flow and the ECO of release 1.2. Cells are the placed cells without fill as the sign-off counts
-them, or the DEF's count where the sign-off was not run (marked *). Setup and hold are the sign-off's, or
-the flow's own final figures on its extraction scaled by 1.12 and 0.88 (marked *). A blank means that the
+them, or the DEF's count where the sign-off was not run (marked \*). Setup and hold are the sign-off's, or
+the flow's own final figures on its extraction scaled by 1.12 and 0.88 (marked \*). A blank means that the
 run was not judged there.
 
 =====  ==============================================================  ========  ======  =======  =======
