@@ -6,9 +6,8 @@ Neman-PU is handed to the chip as one hard block in IHP SG13G2, top cell neman_p
 edge, the jets leave on the east edge, and the clock enters at the south-west corner, where the chip's clock
 spine ends. Eight SRAMs stand in a stack against the north edge, and the logic fills the south region below
 them (*Neman-PU plan*, section Floorplan). The block comes in two revisions, the base and the saturation
-ECO, which share the outline, the pins and the abstract. The figures below come from run R10, a clean
-build and sign-off of both revisions, unless another run is named. Its layouts repeat those of runs R07
-(base) and R08 (ECO).
+ECO, which share the outline, the pins and the abstract. The figures below come from run R16, a clean
+build and sign-off of both revisions of release 1.2, unless another run is named.
 
 Outline and pins
 ----------------
@@ -38,20 +37,23 @@ Clock
 
 The clock enters on clk, a Metal2 pin on the south edge 20.16 µm from the south-west corner, in both modes.
 A trunk of sg13g2_buf_16 buffers takes it across the south region and up the strips beside the SRAM stack to
-ten taps (*Neman-PU plan*, section Clock structure). The chip balances the end of its spine against the
+12 taps (*Neman-PU plan*, section Clock structure). The chip balances the end of its spine against the
 figures below, which are late arrivals of the rising edge with the 5% derate on nominal extraction, with
-sg13g2_buf_4 driving clk, over 5,030 sinks including the eight SRAM clock pins.
+sg13g2_buf_4 driving clk, over 5,047 sinks including the eight SRAM clock pins, in run R16.
 
 ======  ================  ===============  =========  ========================
 corner  earliest arrival  insertion delay  skew       SRAM clock pins
 ======  ================  ===============  =========  ========================
-slow    1.993 ns          2.123 ns         0.130 ns   2.040 ns to 2.100 ns
-fast    0.866 ns          0.922 ns         0.056 ns   0.887 ns to 0.910 ns
+slow    1.937 ns          2.383 ns         0.446 ns   1.937 ns to 1.949 ns
+fast    0.839 ns          1.034 ns         0.195 ns   0.839 ns to 0.843 ns
 ======  ================  ===============  =========  ========================
 
 The specification limits insertion delay to 2.7 ns and skew to 0.6 ns at the slow corner, to match the
-other slices. Run R04 gave 2.119 ns and 0.121 ns at the slow corner. The Liberty views carry the tree as
-clock-tree paths at clk (section Views), and the ECO revision keeps the tree of the base.
+other slices. The SRAM clock pins are the earliest sinks: they are clocked about 0.3 ns ahead of the
+registers at the slow corner and 0.1 ns at the fast corner, which is most of the skew, and no port sees
+them. Release 1.1 gave 2.123 ns and 0.130 ns at the slow corner with balanced SRAM clock pins (run R10).
+The Liberty views carry the tree as clock-tree paths at clk (section Views), and the ECO revision keeps the
+tree of the base.
 
 Port budgets
 ------------
@@ -69,24 +71,24 @@ nearest the mean as the reference. An input's late delay adds the reference's la
 delay the early arrival, and an output's late delay takes off the early arrival and its early delay the late
 one. The tree is about 1.16 ns faster at the fast corner than at the slow one, so each corner has its own
 file, and the chip must time each corner with that corner's file. The table gives the base's reference and
-the delays of mode func in run R10.
+the delays of mode func in run R16.
 
-=============================  ================================  ================================  ================================
-mode func, base                slow, maximum RC                  typical, nominal RC               fast, minimum RC
-=============================  ================================  ================================  ================================
-reference register             u_event_store.read_data_213_reg   u_jet_builder.jet_row_2_1_reg     u_jet_builder.jet_et_0_4_reg
-arrival, early and late (ns)   1.8958, 2.0954                    1.1862, 1.3111                    0.7936, 0.8771
-element inputs, max and min    5.695, 1.896                      4.911, 1.186                      4.477, 0.794
-in_ready, max and min          1.704, −2.095                     2.414, −1.311                     2.806, −0.877
-jet outputs, max and min       0.954, −2.095                     1.664, −1.311                     2.056, −0.877
-scan_in, max and min           4.234, 1.896                      3.449, 1.186                      3.016, 0.794
-scan_out, max and min          0.243, −2.095                     0.952, −1.311                     1.345, −0.877
-=============================  ================================  ================================  ================================
+=============================  ==================================  ==================================  ==================================
+mode func, base                slow, maximum RC                    typical, nominal RC                 fast, minimum RC
+=============================  ==================================  ==================================  ==================================
+reference register             u_output_stage.queue_word_13_2_reg  u_output_stage.queue_word_9_8_reg   u_window_unit.sum_odd_4_2_reg
+arrival, early and late (ns)   2.0775, 2.2961                      1.2994, 1.4361                      0.8725, 0.9643
+element inputs, max and min    5.896, 2.077                        5.036, 1.299                        4.564, 0.873
+in_ready, max and min          1.523, −2.296                       2.301, −1.436                       2.727, −0.964
+jet outputs, max and min       0.773, −2.296                       1.551, −1.436                       1.977, −0.964
+scan_in, max and min           4.435, 2.077                        3.575, 1.299                        3.103, 0.873
+scan_out, max and min          0.061, −2.296                       0.839, −1.436                       1.266, −0.964
+=============================  ==================================  ==================================  ==================================
 
 The element inputs are in_valid, in_sof, in_cfg and in_data, and the jet outputs out_valid, out_last and
 out_data. In mode shift, at the slow and fast corners, every input has the budget of 6 ns added to the
-reference's late arrival as its maximum (8.095 ns slow, 6.877 ns fast) and the early arrival as its minimum,
-and every output 6 ns less the early arrival as its maximum (4.104 ns slow, 5.206 ns fast) and the negative
+reference's late arrival as its maximum (8.296 ns slow, 6.964 ns fast) and the early arrival as its minimum,
+and every output 6 ns less the early arrival as its maximum (3.923 ns slow, 5.127 ns fast) and the negative
 late arrival as its minimum. rst_n has no port delay. It is bounded by a maximum delay from the pin, 3.564 ns
 in mode func and 6 ns in mode shift, with hold cut (section Reset).
 
@@ -95,19 +97,22 @@ reconvergence credit. In the block the reference register shares part of the tre
 register, and the timer removes the pessimism of the shared part. No receiver outside the block shares the
 tree, so the hand-off SDC gets no such credit. Inputs get none in either set of constraints. ``make
 view-check`` measures the credit as the difference of each port's worst slack with and without it, the same
-for setup and hold. The table gives run R10's figures of mode func. Mode shift gave the same at the slow and
-fast corners, and so did the ECO revision, except its scan_out at the slow corner, which reached 162.5 ps.
+for setup and hold. The table gives run R16's figures of mode func for the base. Mode shift gave the same at
+the slow and fast corners.
 
-======  ============  ===================================  ==================
-corner  in_ready      out_valid, out_last, out_data        scan_out
-======  ============  ===================================  ==================
-slow    39.3 ps       39.3 ps                              39.3 ps
-typ     88.3 ps       78.6 ps                              24.5 ps to 78.6 ps
-fast    59.2 ps       52.8 ps                              16.5 ps to 52.8 ps
-======  ============  ===================================  ==================
+======  ==================  ===================================  ==================
+corner  in_ready            out_valid, out_last, out_data        scan_out
+======  ==================  ===================================  ==================
+slow    137.1 ps            191.3 ps                             39.6 to 191.3 ps
+typ     85.4 ps             119.4 ps                             24.7 to 126.6 ps
+fast    16.6 ps             16.6 ps                              16.6 to 53.6 ps
+======  ==================  ===================================  ==================
 
 The credit depends on how much of the tree the reference shares with the launching register, so it changes
-with the reference from corner to corner. Run R04 gave 39 ps and 121 ps to 163 ps at the slow corner.
+with the reference from corner to corner and from revision to revision. The ECO's reference registers are
+others, and its credit was 39.6 ps at the slow corner (scan_out up to 190.4 ps), 85.5 to 94.2 ps at the
+typical corner and 16.6 ps at the fast corner (scan_out up to 79.5 ps). Release 1.1 gave 39.3 ps at the slow
+corner (run R10).
 
 Power feed
 ----------
@@ -122,22 +127,22 @@ into ``signoff/power_sources.toml``. A chip grid with sparser or shifted straps 
 =====  ===================  ==========================
 rail   static drop          worst point (µm)
 =====  ===================  ==========================
-VDD    0.045% (0.54 mV)     983.28, 1,091.91
-VSS    0.053% (0.64 mV)     983.28, 1,421.67
+VDD    0.051% (0.61 mV)     65.76, 555.66
+VSS    0.048% (0.58 mV)     977.52, 1,126.44
 =====  ===================  ==========================
 
-The analysis takes the activity of the sustained workload, which draws 81.1 mW at the typical corner, 34.6 mW
-of it in the SRAMs. Run R04 gave 0.05% (0.6 mV). The sign-off holds the block alone to the specification's 3%
-per rail from its feed points, and the drops of chip and block add. Where the chip holds the whole path from
-its supply to the cells to 3%, the block's 0.053% leaves about 2.95% per rail to the chip's network down to
-the TopMetal2 straps.
+The analysis takes the activity of the sustained workload, which draws 67.47 mW at the typical corner, 29.27
+mW of it in the SRAMs (81.1 mW and 34.6 mW in release 1.1). The sign-off holds the block alone to the
+specification's 3% per rail from its feed points, and the drops of chip and block add. Where the chip holds
+the whole path from its supply to the cells to 3%, the block's 0.051% leaves about 2.95% per rail to the
+chip's network down to the TopMetal2 straps.
 
 Layers over the block
 ---------------------
 
 The block draws on Metal1 to Metal5 and TopMetal1. Signals are routed on Metal2 to Metal5, the clock trunk
 and upper tree levels on Metal4 and Metal5 at twice the width and spacing, and TopMetal1 carries only the grid
-(run R07 has no signal wire on Metal1 or TopMetal1). TopMetal2 is the chip's over the whole outline. The
+(run R07 had no signal wire on Metal1 or TopMetal1, and the routing layers are set as they were then). TopMetal2 is the chip's over the whole outline. The
 abstract obstructs Metal1 to TopMetal1 apart from the pins and has nothing on TopMetal2, where the chip runs
 its straps and signals across the block. The TopVia2 cuts down to the block's TopMetal1 straps are the chip's.
 
@@ -151,26 +156,28 @@ standard cells.
 Metal1 to Metal5 keep 0.6 µm to 1.2 µm from their own metal, more than the kit requires, to add less
 capacitance to the routing. TopMetal2 is left to the chip's fill.
 
-The fill adds no shape to the database, so its coupling is not in the extraction. Its spacing keeps
-coupling on its own layer small, and the fill of the layers above and below a wire adds to its capacitance.
-With the sign-off's slow extraction scaled up, the base's worst setup slack fell from 0.142 ns to 0.029 ns
-at 5% more capacitance on every net and to −0.084 ns at 10% (run R06). The margin left therefore covers
-about 6% on every net, against the few percent that floating fill of this spacing usually adds. This is an
-estimate, not an extraction with the fill.
+The fill adds no shape to the database, so its coupling is not in the extraction. Its spacing keeps coupling
+on its own layer small, and the fill of the layers above and below a wire adds to its capacitance. With the
+sign-off's slow extraction scaled up, the base's worst setup slack fell from 0.142 ns to 0.029 ns at 5% more
+capacitance on every net and to −0.084 ns at 10% (run R06). Release 1.2's base leaves 0.158 ns (run R16), so
+the margin left covers about 6% on every net, against the few percent that floating fill of this spacing
+usually adds. The ECO leaves 0.003 ns, which covers almost none. This is an estimate, not an extraction with
+the fill.
 
-The table gives the density of each layer in run R07 from ``flow/density_report.py``, globally and in the
-kit's windows of 800 µm, against the kit's rules. The ECO revision's figures differ by less than 0.4 points.
+The table gives the density of each layer of the base in run R16 from ``flow/density_report.py``, globally and
+in the kit's windows of 800 µm, against the kit's rules. The ECO revision's figures differ by less than 0.4
+points.
 
 =========  ==========  ===================  =================  ===================
 layer      global      rule                 windows            rule in a window
 =========  ==========  ===================  =================  ===================
-Activ      37.63%      35% to 55%           35.75% to 40.64%   25% to 65%
-GatPoly    22.99%      at least 15%
-Metal1     43.05%      35% to 60%           41.77% to 44.37%   25% to 75%
-Metal2     43.67%      35% to 60%           37.70% to 46.84%   25% to 75%
-Metal3     43.87%      35% to 60%           37.48% to 45.08%   25% to 75%
-Metal4     43.62%      35% to 60%           35.06% to 49.49%   25% to 75%
-Metal5     43.93%      35% to 60%           35.03% to 49.87%   25% to 75%
+Activ      37.49%      35% to 55%           35.41% to 40.43%   25% to 65%
+GatPoly    23.27%      at least 15%
+Metal1     43.24%      35% to 60%           42.14% to 44.49%   25% to 75%
+Metal2     44.47%      35% to 60%           39.16% to 47.88%   25% to 75%
+Metal3     44.21%      35% to 60%           38.21% to 46.92%   25% to 75%
+Metal4     43.02%      35% to 60%           34.99% to 48.77%   25% to 75%
+Metal5     42.43%      35% to 60%           34.63% to 47.72%   25% to 75%
 TopMetal1  39.60%      25% to 70%
 TopMetal2  0.00%       25% to 70%, chip's
 =========  ==========  ===================  =================  ===================
@@ -181,7 +188,7 @@ The block's sign-off runs the kit's main and extra DRC rules on the filled GDS, 
 Those rules hold a whole die, TopMetal2's global density among them, and the block is not one. The chip runs
 them on its own GDS with the block inside, and ``flow/density_report.py`` measures the layers that the block
 draws so that the chip can plan its fill. Every one of them meets the kit's global and window rules in
-run R07, whose fill the later runs repeat.
+run R16.
 
 Scan and test mode
 ------------------
@@ -198,10 +205,11 @@ scan_out[7:0]  budget 2.138 ns         budget 6 ns
 =============  ======================  ==============================
 
 Mode shift clocks the same clk pin as scan_clk at 20 ns (50 MHz), and there is no separate test clock. The
-eight chains run from scan_in[k] to scan_out[k], balanced to within one flip-flop at about 628 a chain,
+eight chains run from scan_in[k] to scan_out[k], balanced to within one flip-flop at about 630 a chain,
 and a load takes about 12.6 µs. The two reset synchronizer flip-flops are kept off the chains, and with
-scan_en high every clock gate is open. The chains are stitched after global placement, which is why the RTL
-ties scan_out low, and the scan shift simulation checks every chain on the final netlist.
+scan_en high every clock gate is open. The chains are stitched after global placement and put in clock-leaf
+order after the tree, which is why the RTL ties scan_out low, and the scan shift simulation checks every
+chain on the final netlist.
 
 Reset
 -----
@@ -224,22 +232,22 @@ in such a jet's ET field and with jets that the threshold would have dropped, st
 jet beats an event.
 
 Macros, clock tree, power grid, pins and outline are frozen, and the abstract LEFs of the two revisions are
-identical byte for byte. In run R08 the patch on the routed base added 270 cells: 12 sg13g2_sdfrbp_1 flag
-flip-flops and 258 gates, among them 16 sg13g2_buf_4 that drive the flags to the accumulators and 10
-fan-out buffers. Setup repair resized 5 base cells, 2 of which moved by a few sites, and the patch removed
-the 12 gates of the base's threshold pass that it left without loads. The flag flip-flops join the
-accumulators' clock leaves, which then carry up to 8 sinks, and the scan chains, which grow to 629
-flip-flops each.
+identical byte for byte. In run R16 the patch on the routed base added 284 cells: 12 sg13g2_sdfrbp_1 flag
+flip-flops, 260 gates, among them 16 sg13g2_buf_4 that drive the flags to the accumulators and 12 fan-out
+buffers, and 12 cells of setup repair. Setup repair resized 2 base cells and moved none, and the patch
+removed the 6 gates of the base's threshold pass that it left without loads. The flag flip-flops join the
+accumulators' clock leaves, which then carry up to 8 sinks, their scan-enable leaves, which carry up to 8
+loads, and the scan chains, which grow to 631 or 632 flip-flops.
 
 ============================================  ===================================  ====================================
-slow corner, run R10                          base                                 ECO
+slow corner, run R16                          base                                 ECO
 ============================================  ===================================  ====================================
-reference register of the hand-off SDC        u_event_store.read_data_213_reg      u_density_unit.live_count_0_17_2_reg
-mean register arrival                         1.9956 ns                            1.9969 ns
-maximum input delay of in_data                5.695 ns                             5.697 ns
-maximum output delay of out_data              0.954 ns                             0.953 ns
-clock latency of the Liberty, early and late  1.787 ns, 2.101 ns                   1.789 ns, 2.124 ns
-insertion delay and skew, clock report        2.123 ns, 0.130 ns                   2.124 ns, 0.128 ns
+reference register of the hand-off SDC        u_output_stage.queue_word_13_2_reg   u_density_unit.remain_0_1_3_reg
+mean register arrival                         2.1868 ns                            2.1884 ns
+maximum input delay of in_data                5.896 ns                             5.898 ns
+maximum output delay of out_data              0.773 ns                             0.771 ns
+clock latency of the Liberty, early and late  1.728 ns, 2.383 ns                   1.729 ns, 2.386 ns
+insertion delay and skew, clock report        2.383 ns, 0.446 ns                   2.386 ns, 0.448 ns
 ============================================  ===================================  ====================================
 
 Views
@@ -282,7 +290,7 @@ its own on that corner's SPEF. It compares the Liberty's setup and hold at every
 clock to output at every output, and its clock latency, with the block timed from the hand-off SDC. It then
 times every port with the mode's own constraints, whose port delays count from a register inside the
 block, and with the hand-off SDC of that corner, and compares each port's worst setup and hold slack, with
-the reconvergence credit left out of the first. Every difference must lie within 5 ps. In run R10 both
+the reconvergence credit left out of the first. Every difference must lie within 5 ps. In run R16 both
 revisions passed, with 348 pins matched and 2,056 figures compared in each view. The table gives the largest
 difference of the base revision's views from the block in each class, which is the same in mode shift at the
 slow and fast corners.
@@ -290,9 +298,9 @@ slow and fast corners.
 ======  ========  ========  ============  =============  ==============  =========================
 corner  setup     hold      output, late  output, early  port slacks     clock latency (block)
 ======  ========  ========  ============  =============  ==============  =========================
-slow    +0.01 ps  +0.01 ps  +1.50 ps      −2.14 ps       0.00 ps         1.787 ns, 2.101 ns
-typ     +0.01 ps  +0.01 ps  +1.15 ps      −1.65 ps       0.00 ps         1.119 ns, 1.312 ns
-fast    −0.01 ps  +0.01 ps  +0.90 ps      −1.01 ps       0.00 ps         0.746 ns, 0.886 ns
+slow    +0.01 ps  +0.01 ps  +1.63 ps      −2.54 ps       0.00 ps         1.728 ns, 2.383 ns
+typ     +0.01 ps  +0.01 ps  +1.03 ps      −1.64 ps       0.00 ps         1.077 ns, 1.481 ns
+fast    +0.02 ps  +0.01 ps  +0.72 ps      −1.10 ps       0.00 ps         0.728 ns, 0.989 ns
 ======  ========  ========  ============  =============  ==============  =========================
 
 The check fails as it should on port delays of the wrong corner. With the slow corner's hand-off SDC in
