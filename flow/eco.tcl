@@ -239,13 +239,13 @@ foreach {name place} $start_places {
   }
   if {[dict get $original_masters $name] ne [[$inst getMaster] getName]} {
     incr resized
-    lappend changed $name
   }
 }
 
 # The sign-off's frozen check takes its exceptions from this list: the new registers, which join
-# the base's clock leaves, by their names in the RTL, and the base cells that this script changed,
-# by their names in this build, which synthesis and repair number anew in every build.
+# the base's clock leaves, by their names in the RTL, and the base cells that this script removed or
+# moved, by their names in this build, which synthesis and repair number anew in every build. A cell
+# resized in place is no change to the check, and an exception that matches no change fails it.
 set stream [open $::env(ECO_EXCEPT) w]
 puts $stream "# written by flow/eco.tcl"
 puts $stream "\[frozen\]"
