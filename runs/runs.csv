@@ -16,3 +16,4 @@ R13,83e9457,6,"power and area report of the release 1.1 base from R12's sign-off
 R14,a89169e,6,"failure demonstrations of the own checks on a copy of R12's build: every own check seen failing on a bad input",37437,,,,,,1158.72 x 1855.98
 R15,6de94ca,6,"closure steps of release 1.2 to GDS with partial sign-off (size, placement, power, slack, clocks, electrical); final step: 67.469 mW, 44,746 placed cells; ECO 284 cells added",37462,+0.158,0,+0.090 (fast),,not run,1158.72 x 1855.98
 R16,8abfb5c,6,"clean make signoff: base passed every check but the record, which held release 1.1's figures; stopped in the ECO's sign-off; record renewed from its layouts; ECO repeats byte for byte",37462 / 37802 (+284 cells in layout),+0.158 / +0.003,0,+0.090 / +0.088 (fast),"0 in channels","0 main, 0 extra",1158.72 x 1855.98
+R17,f76ce76,6,"clean make signoff at release 1.2: base SIGNOFF PASS; ECO failed one frozen item (two exceptions for cells resized in place, fixed in 19ab836 and passing --only frozen on R17's layout); every own check passes; layouts equal R16's",37462 / 37802 (+284 cells in layout),+0.158 / +0.003,0,+0.090 / +0.088 (fast),"0 in channels","0 main, 0 extra",1158.72 x 1855.98
