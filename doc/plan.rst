@@ -1145,7 +1145,8 @@ neighbour, which leaves every chain at 631 or 632 flip-flops, and each takes the
 with room under the fanout limit of 8; the accumulators' leaves carry at most 6 loads for them (DR19).
 
 The frozen check's exceptions are the new flip-flops by their names in the RTL and the base cells that the
-ECO script changed, which synthesis and repair name anew in each build. The script writes the latter into
+ECO script removed or moved, which synthesis and repair name anew in each build. A cell resized in place is
+no change to the check. The script writes the latter into
 ``frozen_except.toml`` of its build, which the ECO's sign-off configuration includes; the goals on added and
 moved cells bound them.
 

@@ -52,7 +52,7 @@ max = 15
 [frozen]
 start = "$build/neman_pu/final/neman_pu.def"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-reason = "the twelve flag flip-flops join the accumulators' clock leaves; the base cells that the ECO script changes are the gates of the base revision's threshold pass, which drive nothing once the patch has taken over their loads and are removed, and any cell that the patch's setup repair resizes or moves; the ECO script lists them in frozen_except.toml of its build, by their names in that build, and the cells_added and cells_moved goals bound them"
+reason = "the twelve flag flip-flops join the accumulators' clock leaves; the base cells that the ECO script changes are the gates of the base revision's threshold pass, which drive nothing once the patch has taken over their loads and are removed, and any cell that the patch's setup repair moves; the ECO script lists them in frozen_except.toml of its build, by their names in that build, and the cells_added and cells_moved goals bound them"
 
 [[crossing]]
 scheme = "reset"
