@@ -6,8 +6,9 @@ Neman-PU is handed to the chip as one hard block in IHP SG13G2, top cell neman_p
 edge, the jets leave on the east edge, and the clock enters at the south-west corner, where the chip's clock
 spine ends. Eight SRAMs stand in a stack against the north edge, and the logic fills the south region below
 them (*Neman-PU plan*, section Floorplan). The block comes in two revisions, the base and the saturation
-ECO, which share the outline, the pins and the abstract. The figures below come from run R16, a clean
-build and sign-off of both revisions of release 1.2, unless another run is named.
+ECO, which share the outline, the pins and the abstract. The figures below come from run R16, the first clean
+build of both revisions of release 1.2, unless another run is named. Runs R17 and R18 made the same layouts
+byte for byte, and R18 signed off both revisions.
 
 Outline and pins
 ----------------

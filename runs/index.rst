@@ -16,4 +16,5 @@ the closure record `R07 and R08 <r07-closure.rst>`_, the release runs `R09 <r09-
 the power and area of the release 1.1 base `R13 <r13-power-before.rst>`_, the failure
 demonstrations of the own checks `R14 <r14-demos.rst>`_, the closure of release 1.2
 `R15 <r15-closure.rst>`_, its first clean build `R16 <r16-signoff.rst>`_ with its power against release 1.1
-`R16 power <r16-power.rst>`_, and the clean build at its commit `R17 <r17-signoff.rst>`_.
+`R16 power <r16-power.rst>`_, the clean build at its commit `R17 <r17-signoff.rst>`_, and the
+release commit rebuilt `R18 <r18-signoff.rst>`_ with its release runs `R19 <r19-release.rst>`_.

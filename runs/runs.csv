@@ -17,3 +17,5 @@ R14,a89169e,6,"failure demonstrations of the own checks on a copy of R12's build
 R15,6de94ca,6,"closure steps of release 1.2 to GDS with partial sign-off (size, placement, power, slack, clocks, electrical); final step: 67.469 mW, 44,746 placed cells; ECO 284 cells added",37462,+0.158,0,+0.090 (fast),,not run,1158.72 x 1855.98
 R16,8abfb5c,6,"clean make signoff: base passed every check but the record, which held release 1.1's figures; stopped in the ECO's sign-off; record renewed from its layouts; ECO repeats byte for byte",37462 / 37802 (+284 cells in layout),+0.158 / +0.003,0,+0.090 / +0.088 (fast),"0 in channels","0 main, 0 extra",1158.72 x 1855.98
 R17,f76ce76,6,"clean make signoff at release 1.2: base SIGNOFF PASS; ECO failed one frozen item (two exceptions for cells resized in place, fixed in 19ab836 and passing --only frozen on R17's layout); every own check passes; layouts equal R16's",37462 / 37802 (+284 cells in layout),+0.158 / +0.003,0,+0.090 / +0.088 (fast),"0 in channels","0 main, 0 extra",1158.72 x 1855.98
+R18,fb09f33,6,"clean make signoff at release 1.2: SIGNOFF PASS for both revisions, every own check passes; layouts equal R16's and R17's",37462 / 37802 (+284 cells in layout),+0.158 / +0.003,0,+0.090 / +0.088 (fast),"0 in channels","0 main, 0 extra",1158.72 x 1855.98
+R19,fb09f33,6,"signoff --release on R18's base and ECO: SIGNOFF PASS for both, lock compared",37462 / 37802,+0.158 / +0.003,0,+0.090 / +0.088 (fast),"0 in channels","0 main, extra rules not run at a release",1158.72 x 1855.98
