@@ -78,7 +78,7 @@ $(FLOORPLAN_DEF) $(ORFS_RESULTS)/2_floorplan.sdc: $(FLOORPLAN_ODB) ;
 floorplan: $(FLOORPLAN_ODB)
 
 # global placement, scan stitching, repair and legal placement
-PLACE_INPUTS := $(FLOORPLAN_ODB) $(ORFS_RESULTS)/2_floorplan.sdc flow/scan_stitch.tcl flow/tie_share.tcl flow/input_delay.tcl \
+PLACE_INPUTS := $(FLOORPLAN_ODB) $(ORFS_RESULTS)/2_floorplan.sdc flow/scan_stitch.tcl flow/reset_tree.tcl flow/tie_share.tcl flow/input_delay.tcl \
   flow/place_repair.tcl flow/export.tcl
 $(STAMPS)/place.sum: $(PLACE_INPUTS) FORCE
 	$(call digest,$(PLACE_INPUTS),$(TOOL_VERSIONS) $(THREADS) $(call settings_before,clock tree))
@@ -398,7 +398,7 @@ power-sources: $(FINAL).def flow/power_sources.py
 # parasitics of each corner, then each mode's constraints with plain port delays and its timing view
 # at each corner, each in a session of its own, and the abstract
 RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-VIEW_CORNERS := func:slow func:typ func:fast shift:slow shift:fast
+VIEW_CORNERS := func:slow func:typ func:fast shift:slow shift:typ shift:fast
 define write_views
 	rm -rf $(2) && mkdir -p $(2)
 	for corner in slow typ fast; do \

@@ -7,10 +7,12 @@ foreach library [dict get $libraries $corner] {
   read_liberty $platform/lib/$library.lib
 }
 read_db $::env(STAGE).odb
+read_spef $::env(SPEF)
+
+# port delays stand at the clock's mean arrival on the extracted wires, so the parasitics come first
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(SPEF)
 
 # path groups of the closure record
 set srams [get_cells -hierarchical *u_macro]

@@ -64,6 +64,9 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAINS = 8
 export SCAN_ENABLE_ACCUMULATOR_LOADS = 6
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
+# read registers with loads further than this from their channel drive those through a buffer
+export READ_BUFFER_DISTANCE = 100
+export READ_BUFFER_CELL = sg13g2_buf_4
 export SKIP_REPORT_METRICS = 1
 export INPUT_DELAY_CELL = sg13g2_dlygate4sd2_1
 # Margins over the placement estimates that repair works from. Both are repaired again on extracted

@@ -176,5 +176,6 @@ foreach object [concat $tree $scan_enable] {
   $object setDoNotTouch 1
 }
 
+source [file join [file dirname [info script]] reset_tree.tcl]
 source [file join [file dirname [info script]] tie_share.tcl]
 source [file join [file dirname [info script]] input_delay.tcl]
