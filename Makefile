@@ -29,7 +29,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
   NUM_CORES=$(THREADS) OPENROAD_EXE=$(ROUTER_EXE)
 
 .PHONY: all synth floorplan place cts global-route route final timing early check-floorplan equivalence \
-  clock-report channel-overflow estimate-error eco-source eco fill equivalence-final equivalence-eco signoff power-sources views view-check antenna-strict antenna-strict-eco clock-report-eco channel-overflow-eco check-floorplan-eco bench-eco closure-paths picture scan-shift reset-x model-test bench ci FORCE
+  clock-report channel-overflow estimate-error eco-source eco fill equivalence-final equivalence-eco signoff power-sources views view-check antenna-strict antenna-strict-eco clock-report-eco channel-overflow-eco check-floorplan-eco bench-eco closure-paths fill-timing picture scan-shift reset-x model-test bench ci FORCE
 all: place timing early check-floorplan equivalence
 
 # A stage runs again when the contents of its inputs, its settings or the tools change, not their
@@ -369,7 +369,7 @@ equivalence-eco: $(ECO_FINAL).gds
 OWN_CHECKS := clock-report channel-overflow check-floorplan "scan-shift SIM_NETLIST=$(FINAL).v" \
   "reset-x SIM_NETLIST=$(FINAL).v" clock-report-eco channel-overflow-eco check-floorplan-eco \
   "scan-shift SIM_NETLIST=$(ECO_FINAL).v" "reset-x SIM_NETLIST=$(ECO_FINAL).v" equivalence-final equivalence-eco \
-  views view-check closure-paths
+  views view-check closure-paths fill-timing
 signoff:
 	rm -rf $(BLOCK)
 	$(MAKE) --no-print-directory final
@@ -468,6 +468,26 @@ endef
 closure-paths: flow/closure_paths.tcl
 	$(call closure_paths,$(FINAL),$(BLOCK)/final/closure_paths.txt)
 	$(call closure_paths,$(ECO_FINAL),$(ECO_BLOCK)/final/closure_paths.txt)
+
+# setup and hold of the layout $(1) with its metal fill, from the router's database $(2), against the
+# same layout without fill, and the capacitance that the fill adds by net class and by layer
+# Every fill shape is extracted as a box of VSS, which bounds floating fill from above. The extraction
+# runs in OpenROAD on the DEF with the kit's technology LEF, as sign-off's does: the router's own
+# extraction reads about 3% more capacitance, and its database holds a tenth of the kit's via
+# resistance, which together put setup 77 ps below sign-off's figure.
+EXTRACTOR := openroad -threads 1 -no_splash -no_init -exit
+FILL_TIMING_JOBS := 4
+define fill_timing
+	ROUTER="$(ROUTER)" EXTRACTOR="$(EXTRACTOR)" $(PYTHON_EXE) flow/fill_timing.py --final $(1) --stage $(2) \
+	  --constraints constraints --platform $(PLATFORM_DIR) --rules $(RCX_RULES) --report $(dir $(1))fill_timing.txt \
+	  --jobs $(FILL_TIMING_JOBS)
+endef
+
+# one thread in each of the four sessions at a time
+fill-timing: override THREADS := 1
+fill-timing: flow/fill_timing.py flow/fill_shapes.py flow/fill_extract.tcl flow/fill_timing.tcl
+	$(call fill_timing,$(FINAL),$(ORFS_RESULTS)/6_final)
+	$(call fill_timing,$(ECO_FINAL),$(ECO_RESULTS)/6_final)
 
 # pictures of the routed block, and of the ECO's layout with its new cells marked
 PICTURE_LEFS := --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
