@@ -398,14 +398,16 @@ power-sources: $(FINAL).def flow/power_sources.py
 # parasitics of each corner, then each mode's constraints with plain port delays and its timing view
 # at each corner, each in a session of its own, and the abstract
 RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+# The extraction runs in OpenROAD on the DEF with the kit's technology LEF, as sign-off's does: the router's
+# own extraction reads about 3% more capacitance, and its database holds a tenth of the kit's via
+# resistance, which together put setup 77 ps below sign-off's figure.
+EXTRACTOR := openroad -threads 1 -no_splash -no_init -exit
 VIEW_CORNERS := func:slow func:typ func:fast shift:slow shift:typ shift:fast
 define write_views
 	rm -rf $(2) && mkdir -p $(2)
-	for corner in slow typ fast; do \
-	  STAGE=$(abspath $(1)) CORNER=$$corner SPEF=$(abspath $(2))/$(TOP).$$corner.spef RCX_RULES=$(RCX_RULES) \
-	    PLATFORM_DIR=$(PLATFORM_DIR) $(ROUTER) flow/extract.tcl > $(2)/extract.$$corner.log 2>&1 \
-	    || { tail -n 20 $(2)/extract.$$corner.log; exit 1; }; \
-	done
+	DEF=$(abspath $(1)).def FILL= FILL_LAYERS= CORNERS="slow typ fast" SPEF=$(abspath $(2))/$(TOP) \
+	  RCX_RULES=$(RCX_RULES) PLATFORM_DIR=$(PLATFORM_DIR) $(EXTRACTOR) flow/extract.tcl > $(2)/extract.log 2>&1 \
+	  || { tail -n 20 $(2)/extract.log; exit 1; }
 	for view in $(VIEW_CORNERS); do \
 	  mode=$${view%:*}; corner=$${view#*:}; \
 	  STAGE=$(abspath $(1)) CORNER=$$corner SPEF=$(abspath $(2))/$(TOP).$$corner.spef \
@@ -471,11 +473,7 @@ closure-paths: flow/closure_paths.tcl
 
 # setup and hold of the layout $(1) with its metal fill, from the router's database $(2), against the
 # same layout without fill, and the capacitance that the fill adds by net class and by layer
-# Every fill shape is extracted as a box of VSS, which bounds floating fill from above. The extraction
-# runs in OpenROAD on the DEF with the kit's technology LEF, as sign-off's does: the router's own
-# extraction reads about 3% more capacitance, and its database holds a tenth of the kit's via
-# resistance, which together put setup 77 ps below sign-off's figure.
-EXTRACTOR := openroad -threads 1 -no_splash -no_init -exit
+# Every fill shape is extracted as a box of VSS, which bounds floating fill from above.
 FILL_TIMING_JOBS := 4
 define fill_timing
 	ROUTER="$(ROUTER)" EXTRACTOR="$(EXTRACTOR)" $(PYTHON_EXE) flow/fill_timing.py --final $(1) --stage $(2) \
@@ -485,7 +483,7 @@ endef
 
 # one thread in each of the four sessions at a time
 fill-timing: override THREADS := 1
-fill-timing: flow/fill_timing.py flow/fill_shapes.py flow/fill_extract.tcl flow/fill_timing.tcl
+fill-timing: flow/fill_timing.py flow/fill_shapes.py flow/extract.tcl flow/fill_timing.tcl
 	$(call fill_timing,$(FINAL),$(ORFS_RESULTS)/6_final)
 	$(call fill_timing,$(ECO_FINAL),$(ECO_RESULTS)/6_final)
 

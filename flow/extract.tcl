@@ -39,7 +39,7 @@ if {$::env(FILL) ne ""} {
   if {$total eq "" || $total != $read} {
     error "$::env(FILL): $read boxes read, the last line gives '$total'"
   }
-  puts "fill extract: $added of $read fill boxes on [join $layers ,] as VSS"
+  puts "extract: $added of $read fill boxes on [join $layers ,] as VSS"
 }
 
 # one nominal extraction, written once per corner with that corner's capacitance unit
@@ -59,5 +59,5 @@ foreach corner $::env(CORNERS) {
   set file [open $::env(SPEF).$corner.spef w]
   puts -nonewline $file $scaled
   close $file
-  puts "fill extract: $corner, capacitance unit $capacitance PF"
+  puts "extract: $corner, capacitance unit $capacitance PF"
 }

@@ -13,7 +13,8 @@ import time
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
 MODES = ["func", "shift"]
 CHECKS = [("slow", "setup"), ("fast", "hold")]
-READ_BUS_DRIVER = re.compile(r"u_event_store\.read_data_\d+_reg:Q$")
+# the read registers and the buffers that carry their far loads
+READ_BUS_DRIVER = re.compile(r"(u_event_store\.read_data_\d+_reg:Q|read_buffer_\d+_\d+:X)$")
 # the SPEF's capacitances carry six digits, so smaller changes are rounding
 CHANGED_FF = 0.001
 TIMEOUT_S = 1800
@@ -179,8 +180,8 @@ def main():
         environment = {"DEF": layout_def, "FILL": fill if layers else "", "FILL_LAYERS": " ".join(layers),
                        "RCX_RULES": args.rules, "SPEF": os.path.join(work, name), "CORNERS": " ".join(corners),
                        "PLATFORM_DIR": args.platform}
-        expect = [f"fill extract: {corner}, capacitance unit" for corner in corners]
-        text = run(extractor + [os.path.join(here, "fill_extract.tcl")], os.path.join(work, f"extract.{name}.log"),
+        expect = [f"extract: {corner}, capacitance unit" for corner in corners]
+        text = run(extractor + [os.path.join(here, "extract.tcl")], os.path.join(work, f"extract.{name}.log"),
                    environment, [])
         for line in expect:
             if not any(row.startswith(line) for row in text.splitlines()):

@@ -28,7 +28,7 @@ foreach inst [$block getInsts] {
   if {![llength $far]} continue
   set buffer [insert_buffer -buffer_cell $::env(READ_BUFFER_CELL) -load_pins $far \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-    -buffer_name read_buffer_$bit -net_name read_far_$bit]
+    -buffer_name read_buffer_${bit}_ -net_name read_far_${bit}_]
   set_dont_touch $buffer
   incr read_buffers
 }
