@@ -182,9 +182,11 @@ ECO_REPORTS := $(BLOCK)/orfs/reports/ihp-sg13g2/$(TOP)/eco
 ECO_FINAL := $(ECO_BLOCK)/final/$(TOP)
 ORFS_ECO = $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco,$(ORFS))
 ECO_EXCEPT := $(ECO_BLOCK)/frozen_except.toml
-ECO_NEW_REGISTERS := g_seed_*.u_seed_accumulator.seed_saturated_reg g_seed_*.u_seed_accumulator.held_saturated_reg
+ECO_CHANGES := eco/changes.txt
+ECO_NEW_REGISTERS := $(shell awk '$$1 == "added" {print $$2}' $(ECO_CHANGES))
+ECO_SETUP_MARGIN ?= 0.10
 
-ECO_SOURCE_INPUTS := $(ECO_PATCHES) $(RTL_FILES) model/neman_pu_model.py model/gen_cases.py model/test_model.py \
+ECO_SOURCE_INPUTS := $(ECO_PATCHES) $(ECO_CHANGES) $(RTL_FILES) model/neman_pu_model.py model/gen_cases.py model/test_model.py \
   tb/neman_pu_tb.sv design.json
 $(STAMPS)/eco_source.sum: $(ECO_SOURCE_INPUTS) FORCE
 	$(call digest,$(ECO_SOURCE_INPUTS),$(ECO_SOURCE))
@@ -225,18 +227,19 @@ $(ECO_PATCH): $(STAMPS)/eco_patch.sum
 	grep "^eco netlist" $(@D)/patch.log
 
 # the patch on the routed database, its final report and GDS, and the frozen check's exceptions
-# Setup is repaired to zero slack on the flow's own extraction, which reads the block slower than
-# the sign-off does, and hold is left as the base layout has it.
-ECO_LAYOUT_INPUTS := $(ECO_PATCH) $(FINAL).gds $(ORFS_RESULTS)/6_1_fill.sdc flow/eco.tcl
+# Setup is repaired to ECO_SETUP_MARGIN on the sign-off's extraction, with the base cells held, and
+# hold is left as the base layout has it. The base cells that the ECO may change are listed in
+# ECO_CHANGES, by the nets that they drive.
+ECO_LAYOUT_INPUTS := $(ECO_PATCH) $(FINAL).gds $(ORFS_RESULTS)/6_1_fill.sdc flow/eco.tcl flow/corners.tcl $(ECO_CHANGES)
 $(STAMPS)/eco_layout.sum: $(ECO_LAYOUT_INPUTS) FORCE
-	$(call digest,$(ECO_LAYOUT_INPUTS),$(TOOL_VERSIONS) $(THREADS) $(shell sha256sum flow/config.mk))
+	$(call digest,$(ECO_LAYOUT_INPUTS),$(TOOL_VERSIONS) $(THREADS) $(ECO_SETUP_MARGIN) $(shell sha256sum flow/config.mk))
 
 $(ECO_FINAL).gds: $(STAMPS)/eco_layout.sum
 	rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS)
 	rm -rf $(ECO_REPORTS)
 	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_START=$(abspath $(FINAL)) \
-	  ECO_PATCH=$(abspath $(ECO_PATCH)) ECO_SETUP_MARGIN=0.0 ECO_EXCEPT=$(abspath $(ECO_EXCEPT)) \
-	  ECO_NEW_REGISTERS="$(ECO_NEW_REGISTERS)" > $(ECO_BLOCK)/eco.log 2>&1
+	  ECO_PATCH=$(abspath $(ECO_PATCH)) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_EXCEPT=$(abspath $(ECO_EXCEPT)) \
+	  ECO_CHANGES=$(abspath $(ECO_CHANGES)) > $(ECO_BLOCK)/eco.log 2>&1 || { tail -n 20 $(ECO_BLOCK)/eco.log; exit 1; }
 	test -f $(ECO_RESULTS)/6_1_fill.odb || { tail -n 20 $(ECO_BLOCK)/eco.log; exit 1; }
 	if [ -f $(ECO_REPORTS)/6_0_eco_congestion.rpt ]; then cp $(ECO_REPORTS)/6_0_eco_congestion.rpt $(ECO_BLOCK)/congestion.rpt; \
 	  else : > $(ECO_BLOCK)/congestion.rpt; fi

@@ -9,6 +9,9 @@ set corner_libraries [dict create \
 # 1.12 and 0.88 times the capacitance at the same resistance.
 set corner_capacitance [dict create slow 1.12 typ 1 fast 0.88]
 
+# resistance of each cut layer in ohms, as the kit's technology LEF gives it
+set cut_resistance [dict create Cont 22 Via1 20 Via2 20 Via3 20 Via4 20 TopVia1 4 TopVia2 2.2]
+
 proc read_corner {corner} {
   foreach library [dict get $::corner_libraries $corner] {
     read_liberty $::env(PLATFORM_DIR)/lib/$library.lib

@@ -15,13 +15,55 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 set db [ord::get_db]
 set block [ord::get_db_block]
+set tech [$db getTech]
 set start_masters [dict create]
 set start_places [dict create]
 foreach inst [$block getInsts] {
   dict set start_masters [$inst getName] [[$inst getMaster] getName]
   dict set start_places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
 }
-set original_masters $start_masters
+
+# base cells that the changes list allows to change, by the kept nets that they drive
+set changes_file $::env(ECO_CHANGES)
+set allowed [dict create]
+set new_registers {}
+set stream [open $changes_file]
+set lines [split [read $stream] \n]
+close $stream
+foreach line $lines {
+  set line [string trim $line]
+  if {$line eq "" || [string index $line 0] eq "#"} continue
+  if {[llength $line] != 2} {
+    utl::error FLW 954 "eco: $changes_file: '$line' is not a kind and a name"
+  }
+  lassign $line kind name
+  switch $kind {
+    added {
+      lappend new_registers $name
+    }
+    removed - moved - resized {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        utl::error FLW 955 "eco: $changes_file: net $name is not in the base"
+      }
+      set drivers [lmap iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        [$iterm getInst] getName
+      }]
+      if {[llength $drivers] != 1} {
+        utl::error FLW 956 "eco: $changes_file: net $name has [llength $drivers] drivers in the base"
+      }
+      dict lappend allowed [lindex $drivers 0] $kind
+      puts "eco: may change [lindex $drivers 0], driver of $name ($kind)"
+    }
+    default {
+      utl::error FLW 957 "eco: $changes_file: '$kind' is not added, removed, moved or resized"
+    }
+  }
+}
+if {![llength $new_registers]} {
+  utl::error FLW 958 "eco: $changes_file names no new registers"
+}
 remove_fillers
 
 # routing layers and capacity as in the base layout's global route
@@ -36,7 +78,9 @@ global_route -start_incremental
 # patch
 # The patch file names each new cell with its place and connections, and each pin of the base that
 # moves to a new net. A base reference lists a net of the routed layout that carries the same
-# logic. Every net whose pins change loses its wires, so that the router draws it again.
+# logic. A net that loses a pin loses its wires, so that the router draws it again. A base net
+# that only gains an input of a new cell keeps its wires and the router adds the branch, since a
+# new route of a long net such as the read bus costs far more than the branch.
 set touched [dict create]
 proc touch {net} {
   dict set ::touched [$net getName] $net
@@ -61,7 +105,6 @@ proc reference_net {reference} {
       utl::error FLW 951 "eco: reference $reference is not supported"
     }
   }
-  touch $net
   return $net
 }
 
@@ -99,13 +142,14 @@ proc eco_connect {name pin reference} {
     $iterm disconnect
     $net setDoNotTouch $held
   }
-  join_net $iterm [reference_net $reference]
+  set net [reference_net $reference]
+  touch $net
+  join_net $iterm $net
 }
 
 source $::env(ECO_PATCH)
 
 # logic that no longer drives anything
-set removed 0
 while 1 {
   set dead {}
   foreach inst [$block getInsts] {
@@ -134,9 +178,59 @@ while 1 {
     }
     puts "eco: removed [$inst getName] ([[$inst getMaster] getName])"
     odb::dbInst_destroy $inst
-    incr removed
   }
 }
+
+# base cells changed so far against the list
+# Each base cell that is removed, moved or resized must be allowed by the list, and at the end each
+# change that the list allows must have been made, since the frozen check fails an exception that
+# matches no change.
+proc base_changes {} {
+  set changes [dict create]
+  foreach {name place} $::start_places {
+    if {[string match *fill* [dict get $::start_masters $name]]} continue
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} {
+      dict lappend changes $name removed
+      continue
+    }
+    if {[list {*}[$inst getLocation] [$inst getOrient]] ne $place} {
+      dict lappend changes $name moved
+    }
+    if {[dict get $::start_masters $name] ne [[$inst getMaster] getName]} {
+      dict lappend changes $name resized
+    }
+  }
+  return $changes
+}
+
+proc check_changes {final} {
+  set changes [base_changes]
+  set faults {}
+  dict for {name kinds} $changes {
+    foreach kind $kinds {
+      if {![dict exists $::allowed $name] || $kind ni [dict get $::allowed $name]} {
+        puts "eco: $name ([dict get $::start_masters $name]) $kind, which $::changes_file does not allow"
+        lappend faults "$name $kind"
+      }
+    }
+  }
+  if {$final} {
+    dict for {name kinds} $::allowed {
+      foreach kind $kinds {
+        if {![dict exists $changes $name] || $kind ni [dict get $changes $name]} {
+          puts "eco: $name allowed as $kind by $::changes_file and left as it was"
+          lappend faults "$name not $kind"
+        }
+      }
+    }
+  }
+  if {[llength $faults]} {
+    utl::error FLW 959 "eco: [llength $faults] base cells against $::changes_file: [join [lrange $faults 0 4] {, }]"
+  }
+  return $changes
+}
+check_changes 0
 
 # legal places for the new cells alone
 proc place_new_cells {} {
@@ -168,24 +262,41 @@ proc reroute {} {
 }
 reroute
 
-# timing of the patched layout on extracted wires
+# timing of the patched layout on extracted wires, as the sign-off extracts them
+# The platform's RC script lowers the cut layers' resistance in the technology for its estimates, so the
+# LEF's values are put back for each extraction and the estimates' values after it.
+source [file dirname [info script]]/corners.tcl
+define_process_corner -ext_model_index 0 X
 proc read_extraction {} {
+  set estimated {}
+  dict for {layer resistance} $::cut_resistance {
+    set cut [$::tech findLayer $layer]
+    lappend estimated $cut [$cut getResistance]
+    $cut setResistance $resistance
+  }
   set nominal $::env(RESULTS_DIR)/6_0_eco_extracted.spef
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $nominal
+  foreach {cut resistance} $estimated {
+    $cut setResistance $resistance
+  }
   set stream [open $nominal]
   set text [read $stream]
   close $stream
-  regexp {\*C_UNIT\s+([0-9.eE+-]+)\s+(\S+)} $text line unit name
-  foreach {corner scale} $::env(ROUTED_CAPACITANCE) {
-    set scaled [file rootname $nominal]_$corner.spef
-    set stream [open $scaled w]
-    puts -nonewline $stream [string map [list $line "*C_UNIT [expr {$unit * $scale}] $name"] $text]
-    close $stream
-    read_spef -corner $corner $scaled
-    file delete $scaled
-  }
   file delete $nominal
+  foreach corner {slow fast} {
+    set capacitance [dict get $::corner_capacitance $corner]
+    set scaled $text
+    if {[regsub {\*C_UNIT 1 PF} $scaled "*C_UNIT $capacitance PF" scaled] != 1} {
+      utl::error FLW 960 "eco: no capacitance unit of 1 PF in the extracted SPEF"
+    }
+    set spef [file rootname $nominal]_$corner.spef
+    set stream [open $spef w]
+    puts -nonewline $stream $scaled
+    close $stream
+    read_spef -corner $corner $spef
+    file delete $spef
+  }
 }
 read_extraction
 report_worst_slack -max -digits 3
@@ -194,62 +305,72 @@ report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -forma
 report_checks -path_delay max -digits 3
 
 # setup repair where the patch missed, then routing of what repair changed
-# Hold is left to the sign-off: hold repair here would also pad endpoints of the base that
-# already pass.
-global_route -start_incremental
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+# Every base cell is held, so that repair only buffers nets and sizes the patch's own cells. Repair
+# judges the nets that it changes by estimates, so it runs again, up to three rounds, while the
+# extraction of the new routes still reads under the margin. Hold is left to the sign-off: hold repair
+# here would also pad endpoints of the base that already pass.
+set held {}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $start_masters $name] && [dict get $start_masters $name] ne [[$inst getMaster] getName]} {
-    dict unset start_masters $name
-  }
-  foreach iterm [$inst getITerms] {
-    if {![dict exists $start_masters $name] && [$iterm getNet] ne "NULL"} {
-      touch [$iterm getNet]
-    }
+  if {[dict exists $start_masters [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
   }
 }
-place_new_cells
-check_placement
-reroute
-read_extraction
+for {set round 1} {$round <= 3 && [sta::worst_slack -max] < $::env(ECO_SETUP_MARGIN)} {incr round} {
+  set before_repair [dict create]
+  foreach inst [$block getInsts] {
+    dict set before_repair [$inst getName] [[$inst getMaster] getName]
+  }
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before_repair $name] && [dict get $before_repair $name] eq [[$inst getMaster] getName]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        touch [$iterm getNet]
+      }
+    }
+  }
+  place_new_cells
+  check_placement
+  reroute
+  read_extraction
+  puts "eco: repair round $round, worst slack [format %.3f [sta::worst_slack -max]]"
+}
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
 
 # fill cells and supplies
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-# cells of the base that the patch moved, resized or removed, fillers aside
-set moved 0
-set resized 0
-set changed {}
-foreach {name place} $start_places {
-  set inst [$block findInst $name]
-  if {[string match *fill* [dict get $original_masters $name]]} continue
-  if {$inst eq "NULL"} {
-    lappend changed $name
-    continue
+# base cells against the list, then the frozen check's exceptions
+# The exceptions are the new registers by their names in the RTL, and the base cells that the list lets
+# the script remove or move, by their names in this build. A cell resized in place is no change to the
+# frozen check, and an exception that matches no change fails it.
+set changes [check_changes 1]
+set counts [dict create removed 0 moved 0 resized 0]
+set except $new_registers
+dict for {name kinds} $changes {
+  foreach kind $kinds {
+    dict incr counts $kind
   }
-  if {[list {*}[$inst getLocation] [$inst getOrient]] ne $place} {
-    incr moved
-    puts "eco: moved $name from $place"
-    lappend changed $name
-  }
-  if {[dict get $original_masters $name] ne [[$inst getMaster] getName]} {
-    incr resized
+  if {"removed" in $kinds || "moved" in $kinds} {
+    lappend except $name
   }
 }
-
-# The sign-off's frozen check takes its exceptions from this list: the new registers, which join
-# the base's clock leaves, by their names in the RTL, and the base cells that this script removed or
-# moved, by their names in this build, which synthesis and repair number anew in every build. A cell
-# resized in place is no change to the check, and an exception that matches no change fails it.
 set stream [open $::env(ECO_EXCEPT) w]
-puts $stream "# written by flow/eco.tcl"
+puts $stream "# written by flow/eco.tcl from $changes_file"
 puts $stream "\[frozen\]"
-puts $stream "except = \[[join [lmap name [concat $::env(ECO_NEW_REGISTERS) [lsort -unique $changed]] { format {"%s"} $name }] {, }]\]"
+puts $stream "except = \[[join [lmap name $except { format {"%s"} $name }] {, }]\]"
 close $stream
 set added 0
 foreach inst [$block getInsts] {
@@ -258,4 +379,5 @@ foreach inst [$block getInsts] {
   }
 }
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
-puts "eco: added $added cells, moved $moved, resized $resized, removed $removed"
+puts "eco: added $added cells, moved [dict get $counts moved], resized [dict get $counts resized],\
+  removed [dict get $counts removed]"
