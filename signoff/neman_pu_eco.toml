@@ -40,19 +40,28 @@ figure = "die_height_um"
 min = 1855.95
 max = 1856.0
 
-# at most 300 cells added or moved, split between the two figures
+# at most 300 cells added, moved, removed or resized; the base cells that eco/changes.txt allows to
+# change are the six gates of the threshold pass, all removed
 [[goal]]
 figure = "cells_added"
-max = 285
+max = 294
+
+[[goal]]
+figure = "cells_removed"
+max = 6
+
+[[goal]]
+figure = "cells_resized"
+max = 0
 
 [[goal]]
 figure = "cells_moved"
-max = 15
+max = 0
 
 [frozen]
 start = "$build/neman_pu/final/neman_pu.def"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-reason = "the twelve flag flip-flops join the accumulators' clock leaves; the base cells that the ECO script changes are the gates of the base revision's threshold pass, which drive nothing once the patch has taken over their loads and are removed, and any cell that the patch's setup repair moves; the ECO script lists them in frozen_except.toml of its build, by their names in that build, and the cells_added and cells_moved goals bound them"
+reason = "the twelve flag flip-flops join the accumulators' clock leaves; the only base cells that the ECO changes are the gates of the base revision's threshold pass, which drive nothing once the patch has taken over their loads and are removed; eco/changes.txt lists them by the nets that they drive, the ECO script stops on any other change of a base cell and writes frozen_except.toml of its build from the list, with the gates by their names in that build, and the goals on added, removed, resized and moved cells bound the rest"
 
 [[crossing]]
 scheme = "reset"
