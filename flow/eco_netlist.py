@@ -336,9 +336,10 @@ def patched_copy(base, library, cells, substitutions, new, registers):
         for pin, (kind, data) in connections.items():
             pins[pin] = data[0] if kind == 'base' else (data if kind == 'const' else 'new:' + data)
         copy.instances['new:' + name] = (master, pins)
+    # each new register as the scan flip-flop with both outputs that the layout gets
     for name in registers:
-        master, pins = new.instances[name]
-        copy.instances[name] = (master, {'Q': 'new:' + new.resolve(pins['Q'])})
+        output = new.resolve(new.instances[name][1]['Q'])
+        copy.instances[name] = ('sg13g2_sdfrbp_1', {'Q': 'new:' + output, 'Q_N': 'new:' + output + '_n'})
     copy.driver = {}
     copy.loads = defaultdict(list)
     for name, (master, pins) in copy.instances.items():
@@ -371,10 +372,19 @@ def main():
     base_values, base_sources = simulate(base, library)
     new_values, new_sources = simulate(new, library)
 
+    # The gates written by hand may read either output of a new register, so an inverter of the
+    # resynthesized netlist on a new register's output becomes that register's Q_N.
     mapped_by_value = {}
     if arguments.mapped:
         mapped = Netlist(arguments.mapped, library)
-        registers = {net: source_value('register ' + net[:-2]) for net in mapped.loads if net.endswith('/Q')}
+        registers = {}
+        for net in mapped.loads:
+            name, slash, pin = net.rpartition('/')
+            if pin not in ('Q', 'Q_N'):
+                continue
+            registers[name + '/Q'] = source_value('register ' + name)
+            if name not in base.instances:
+                registers[name + '/Q_N'] = MASK ^ registers[name + '/Q']
         mapped_values, _ = simulate(mapped, library, preset=registers)
         for net, value in mapped_values.items():
             if net in mapped.driver or net in registers:
@@ -446,6 +456,9 @@ def main():
         if value in mapped_by_value:
             made[net] = realize_mapped(mapped_by_value[value])
             return made[net]
+        if MASK ^ value in by_value and value not in constants:
+            made[net] = invert(by_value[MASK ^ value])
+            return made[net]
         owner, output = new.driver[net]
         master, pins = new.instances[owner]
         made[net] = ('new', net)
@@ -457,6 +470,16 @@ def main():
         cells.append((owner, master, connections))
         return made[net]
 
+    # a net whose complement the base carries is an inverter of that base net
+    inverters = {}
+
+    def invert(nets):
+        if nets[0] not in inverters:
+            output = f'inverted_{len(inverters) + 1}'
+            inverters[nets[0]] = ('new', output)
+            cells.append((output + '_gate', 'sg13g2_inv_1', {'A': ('base', nets), 'Y': ('new', output)}))
+        return inverters[nets[0]]
+
     # gates written by hand, taken where they carry a net's logic
     mapped_made = {}
     new_outputs = {}
@@ -464,11 +487,19 @@ def main():
         if 'Q' in pins:
             new_outputs[name] = new.resolve(pins['Q'])
 
+    inverted = set()
+
     def realize_mapped(net):
         if net in mapped_made:
             return mapped_made[net]
         value = mapped_values[net]
-        if net.endswith('/Q'):
+        if net.endswith('/Q_N'):
+            register = net[:-4]
+            if register in base.instances:
+                raise SystemExit(f'eco netlist: {net} is an output of a base register')
+            inverted.add(register)
+            made_reference = ('new', new_outputs[register] + '_n')
+        elif net.endswith('/Q'):
             register = net[:-2]
             if register in base.instances:
                 made_reference = realize(new_outputs[register])
@@ -476,6 +507,8 @@ def main():
                 made_reference = ('new', new_outputs[register])
         elif value in by_value and not net.startswith('keep_'):
             made_reference = ('base', by_value[value])
+        elif MASK ^ value in by_value and value not in constants and not net.startswith('keep_'):
+            made_reference = invert(by_value[MASK ^ value])
         else:
             owner, output = mapped.driver[net]
             master, pins = mapped.instances[owner]
@@ -493,6 +526,8 @@ def main():
             return 0
         if new_values[net] in by_value:
             return 0
+        if new_values[net] in mapped_by_value:
+            return 1
         counted.add(net)
         owner, output = new.driver[net]
         master, pins = new.instances[owner]
@@ -620,6 +655,8 @@ def main():
         gates[name] = owner
         connections = {pin: reference for flop, pin, reference in flops if flop == name}
         connections['Q'] = ('new', new.resolve(pins['Q']))
+        if name in inverted:
+            connections['Q_N'] = ('new', new.resolve(pins['Q']) + '_n')
         items[name] = {'master': 'sg13g2_sdfrbp_1', 'pins': connections}
 
     # places: each new cell at the middle of what it connects to, a few rounds
@@ -658,7 +695,7 @@ def main():
             for pin, reference in item['pins'].items():
                 if reference[0] != 'new':
                     continue
-                if pin in ('X', 'Y', 'Q'):
+                if pin in ('X', 'Y', 'Q', 'Q_N'):
                     drivers[reference[1]] = name
                 else:
                     readers[reference[1]].append(name)
@@ -667,7 +704,7 @@ def main():
             for pin, reference in item['pins'].items():
                 if reference[0] != 'new':
                     continue
-                if pin in ('X', 'Y', 'Q'):
+                if pin in ('X', 'Y', 'Q', 'Q_N'):
                     loads = fixed.get(reference[1], []) + [place[other] for other in readers[reference[1]]
                                                            if other in place]
                     points.extend((point, 1.0 / len(loads)) for point in loads)
@@ -746,7 +783,7 @@ def main():
         raise SystemExit('eco netlist: the scan chains differ by more than one flip-flop')
 
     # every connection decided, with the places of the new cells
-    outputs = ('X', 'Y', 'Q')
+    outputs = ('X', 'Y', 'Q', 'Q_N')
     plan = {}
     for name, item in items.items():
         pins = {pin: choose(reference, place[name], pin not in outputs) for pin, reference in item['pins'].items()}
