@@ -486,10 +486,10 @@ model-test:
 # specification lock, design description, bench runs, coverage and mutants on the RTL, and on the
 # ECO's patched RTL with its patched bench
 bench:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BLOCK)/signoff-rtl
+	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BLOCK)/signoff-rtl
 
 bench-eco: $(ECO_BLOCK)/design.json
-	signoff run signoff/$(TOP)_eco.toml -D build=$(BUILD) --only lock,design,bench,coverage,mutants \
+	signoff run signoff/$(TOP)_eco.toml -D build=$(BUILD) -j $(THREADS) --only lock,design,bench,coverage,mutants \
 	  --out $(ECO_BLOCK)/signoff-rtl
 
 # the checks of every landing, counted on the last line
