@@ -1125,15 +1125,24 @@ RTL.
 Synthesis maps the lane flags and the picks with two-input cells, about 275 gates. ``flow/eco_map.py``
 gives the same logic with an sg13g2_and4_1 for each four bits and an sg13g2_a22oi_1 for each flag, an
 sg13g2_buf_4 that drives the flag from the element-ET adders to the six accumulators, and five
-sg13g2_mux4_1 for each pick. The word match comes from the base's own decode wherever the base has it. The
-seed row is on the accumulators' critical path, so the four first multiplexers of a pick read its two low
-bits through buffers of their own. A net above the kit's fanout limit of 8 gets buffers.
+sg13g2_mux4_1 for each pick. The four first multiplexers of a pick select by row bit 2 and column bit 0,
+and the last one by the two low row bits, which are on the accumulators' critical path and so take one
+load each. The capture is set from the accumulator's own word match, which the base keeps as a net, and
+it and the threshold pass read the new flip-flops' inverted outputs, which saves an inverter each. The
+held flag of a beat word's slot is selected by the slot's list index with one sg13g2_mux4_1, two
+sg13g2_mux2_1 and three small gates a word. A net of the patch whose complement the base carries becomes
+an inverter of that base net. A net above the kit's fanout limit of 8 gets buffers.
 
 ``flow/eco.tcl`` applies the patch to the routed base database. It takes out the fillers, places each new
 cell at the weighted middle of what it connects to, legalizes the new cells with every base cell locked,
-routes the changed nets incrementally, extracts, repairs setup to zero slack on the flow's extraction,
-routes what repair changed, and puts back fillers and supplies. The result goes through the flow's final
-report and GDS as the variant eco.
+and routes the changed nets incrementally. A net that loses a pin is routed anew. A base net that only
+gains an input of a new cell keeps its wires and gets a branch, because a new route of the read bus's long
+nets costs about 0.2 ns at the band sums. The script extracts as the sign-off does, with the kit's rules,
+the corner's factor on the capacitance unit and the cut resistances of the technology LEF, which the
+platform's estimates lower tenfold. It repairs setup to ``ECO_SETUP_MARGIN`` with every base cell held, so
+that repair only buffers nets and sizes the patch's own cells, routes and extracts again, and repeats this
+for up to three rounds while the slack stays under the margin. Fillers and supplies are put back last. The
+result goes through the flow's final report and GDS as the variant eco.
 
 The patch of release 1.2 (run record *R15 closure of release 1.2*) has 260 gates and 12 flip-flops: the
 lane flags with their buffers, the picks, the capture and held flag logic with the word match taken from the
@@ -1144,11 +1153,86 @@ against the limit of 300. The new flip-flops go into the shortest scan chains, o
 neighbour, which leaves every chain at 631 or 632 flip-flops, and each takes the nearest scan-enable leaf
 with room under the fanout limit of 8; the accumulators' leaves carry at most 6 loads for them (DR19).
 
-The frozen check's exceptions are the new flip-flops by their names in the RTL and the base cells that the
-ECO script removed or moved, which synthesis and repair name anew in each build. A cell resized in place is
-no change to the check. The script writes the latter into
-``frozen_except.toml`` of its build, which the ECO's sign-off configuration includes; the goals on added and
-moved cells bound them.
+The mapping above cuts the patch from 284 cells in run R18 to 225 before repair. The cells of each part
+are given below, with fan-out buffers and flip-flops counted apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - part
+     - run R18
+     - now
+   * - lane flags (16 x 6)
+     - 96
+     - 96
+   * - pick of the seed lane, with R18's buffers on the low row bits
+     - 42
+     - 30
+   * - word match and capture
+     - 40
+     - 12
+   * - held flag
+     - 6
+     - 6
+   * - threshold pass
+     - 12
+     - 6
+   * - flag select of the beat words
+     - 32
+     - 15
+   * - ET bits of the beat words
+     - 32
+     - 32
+   * - fan-out buffers
+     - 12
+     - 16
+   * - flip-flops
+     - 12
+     - 12
+   * - total
+     - 284
+     - 225
+
+Repair then adds buffers and sizes the patch's own cells. The cells added and the setup slack at the slow
+corner, by the script's extraction and by the sign-off, are given below for one build of the base at each
+margin. The script reads the worst path 0.04 to 0.08 ns slower than the sign-off does, mostly in the clock
+network's wires, so a margin in the script holds at least as much in the sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - ``ECO_SETUP_MARGIN``
+     - cells added
+     - script's slack
+     - sign-off's slack
+   * - 0.00 ns
+     - 233
+     - 0.038 ns
+     - 0.115 ns
+   * - 0.05 ns
+     - 235
+     - 0.078 ns
+     - 0.154 ns
+   * - 0.10 ns
+     - 247
+     - 0.119 ns
+     - 0.196 ns
+   * - 0.15 ns
+     - 264
+     - 0.164 ns
+     - 0.197 ns
+
+The base cells that the ECO may change are listed in ``eco/changes.txt``, each by the kept net that it
+drives, since synthesis numbers the cells anew in each build. The list also names the new flip-flops by
+their names in the RTL. The script finds the driver of each listed net in the starting database, and after
+the patch and again after repair it stops with an error that names every base cell removed, moved or
+resized without the list's leave. It also stops when a listed change was not made, because the frozen
+check fails an exception that matches no change. It then writes ``frozen_except.toml`` of its build from
+the list, with the flip-flops by their RTL names and the removed gates by their names in the build. The
+list holds the six gates of the base's threshold pass, all removed. The ECO's sign-off configuration
+includes the file and bounds added, removed, resized and moved cells, at most 300 in all.
 
 The ECO is a script on the routed database of the base revision, with the RTL change as a patch. The result
 is proved equivalent to the patched RTL and signed off again with the same limits. The patched bench adds
