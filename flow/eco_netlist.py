@@ -448,7 +448,9 @@ def main():
                 base_pins = base.instances[owner][1]
                 for pin, base_net in base_pins.items():
                     if base.driver.get(base_net) == (owner, pin) and base_values.get(base_net) == value:
-                        made[net] = ('base', [base_net])
+                        # the register's own net or any buffered copy of it
+                        copies = by_value.get(value, [])
+                        made[net] = ('base', copies if base_net in copies else [base_net])
                         return made[net]
                 raise SystemExit(f'eco netlist: no output of {owner} in the base gives {net}')
             made[net] = ('new', net)
@@ -729,9 +731,15 @@ def main():
         if not known:
             raise SystemExit(f'eco netlist: no driver found for any of {data[:3]}')
 
+        # A copy counts as near where its wire already passes, so that a far tap on a buffered read
+        # register joins the buffer's net and not the register's own short one.
+        def reach(net):
+            points = [driver_point(net)] + [locations.get(load) for load, pin in base.loads[net]]
+            return min((distance(p, point) for p in points if p), default=distance((0, 0), point))
+
         def key(net):
             full = len(base.loads[net]) + extra_loads[net] >= MAX_FANOUT
-            return (full, distance(driver_point(net) or (0, 0), point))
+            return (full, reach(net))
         best = min(known, key=key)
         if load:
             extra_loads[best] += 1
