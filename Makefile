@@ -184,7 +184,9 @@ ORFS_ECO = $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco,$(ORFS))
 ECO_EXCEPT := $(ECO_BLOCK)/frozen_except.toml
 ECO_CHANGES := eco/changes.txt
 ECO_NEW_REGISTERS := $(shell awk '$$1 == "added" {print $$2}' $(ECO_CHANGES))
-ECO_SETUP_MARGIN ?= 0.10
+# The fill costs the ECO's worst paths about 0.15 ns of setup (make fill-timing, run R21), so repair
+# works to 0.2 ns.
+ECO_SETUP_MARGIN ?= 0.20
 
 ECO_SOURCE_INPUTS := $(ECO_PATCHES) $(ECO_CHANGES) $(RTL_FILES) model/neman_pu_model.py model/gen_cases.py model/test_model.py \
   tb/neman_pu_tb.sv design.json

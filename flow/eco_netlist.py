@@ -24,6 +24,9 @@ MASK = (1 << WIDTH) - 1
 
 # a fixed cell outweighs a new one in the placement of the new cells
 BASE_WEIGHT = 16.0
+# A buffer of the patch stands beside the gate that drives it, so that it and not the gate drives the
+# long wire to its loads.
+DRIVER_WEIGHT = 64.0
 
 # the kit's limit
 MAX_FANOUT = 8
@@ -703,6 +706,7 @@ def main():
                     readers[reference[1]].append(name)
         for name, item in items.items():
             points = [(point, BASE_WEIGHT) for point in item["anchor"]]
+            buffer = item['master'].startswith('sg13g2_buf_')
             for pin, reference in item['pins'].items():
                 if reference[0] != 'new':
                     continue
@@ -711,7 +715,7 @@ def main():
                                                            if other in place]
                     points.extend((point, 1.0 / len(loads)) for point in loads)
                 elif reference[1] in drivers and drivers[reference[1]] in place:
-                    points.append((place[drivers[reference[1]]], 1.0))
+                    points.append((place[drivers[reference[1]]], DRIVER_WEIGHT if buffer else 1.0))
             if points:
                 total = sum(weight for point, weight in points)
                 place[name] = on_row((sum(point[0] * weight for point, weight in points) / total,
