@@ -157,13 +157,35 @@ standard cells.
 Metal1 to Metal5 keep 0.6 µm to 1.2 µm from their own metal, more than the kit requires, to add less
 capacitance to the routing. TopMetal2 is left to the chip's fill.
 
-The fill adds no shape to the database, so its coupling is not in the extraction. Its spacing keeps coupling
-on its own layer small, and the fill of the layers above and below a wire adds to its capacitance. With the
-sign-off's slow extraction scaled up, the base's worst setup slack fell from 0.142 ns to 0.029 ns at 5% more
-capacitance on every net and to −0.084 ns at 10% (run R06). Release 1.2's base leaves 0.158 ns (run R16), so
-the margin left covers about 6% on every net, against the few percent that floating fill of this spacing
-usually adds. The ECO leaves 0.003 ns, which covers almost none. This is an estimate, not an extraction with
-the fill.
+The fill adds no shape to the database, so the sign-off's extraction does not see it. OpenROAD's own fill
+objects are not extracted either, and fill drawn as ground wiring would make some 330,000 floating shapes
+part of VSS in the hand-off database (run record *R20 fill in the extraction*). ``make fill-timing``
+therefore times each revision with its fill as an own check. It copies the metal fill of the filled GDS into
+a scratch copy of the final layout as boxes of VSS, extracts it with the sign-off's rules and factors, and
+times both modes with the committed constraints, setup at the slow corner and hold at the fast one. Grounded
+fill bounds floating fill from above, so the setup figures are the worst case. The active fill has no layer
+in the extraction's rules and is left out. The check fails on a negative slack, a missing report or a line
+that it cannot read. Release 1.3's figures, from run R22:
+
+=====================  ================  ==============  ================  ==============
+worst slack            base, no fill     base, fill      ECO, no fill      ECO, fill
+=====================  ================  ==============  ================  ==============
+func setup, slow       +0.189 ns         +0.050 ns       +0.213 ns         +0.066 ns
+func hold, fast        +0.077 ns         +0.084 ns       +0.077 ns         +0.080 ns
+shift setup, slow      +0.877 ns         +0.502 ns       +0.824 ns         +0.470 ns
+=====================  ================  ==============  ================  ==============
+
+The fill costs the read bus most: the base's worst path, from ``u_event_store.read_data_82_reg`` to
+``band_sum_70``, loses 0.139 ns, and the ECO's flag paths and band sums about 0.15 ns, which the ECO's repair
+margin of 0.2 ns covers (*Neman-PU plan*, section Saturation ECO). Mode shift's worst path is the 6 ns bound
+from rst_n over the reset trunk, which loses 0.37 ns. Hold rises slightly, since the clock's own wires slow
+with the fill. In release 1.2 the base kept +0.064 ns with the fill and the ECO fell to −0.087 ns.
+
+The fill adds 44.3 pF to the base's nets at the slow corner, 1.31 pF of it on the 363 nets of the read bus
+(the read registers' and their buffers'), 3.01 pF on the 1,335 clock nets and 40.0 pF on the rest. No net
+gains more than 72 fF (in_valid, a long net along the west edge). By layer of the fill alone, Metal3 adds
+10.6 pF, Metal4 9.8 pF, Metal5 8.2 pF, Metal2 7.9 pF, TopMetal1 5.4 pF and Metal1 3.1 pF. The ECO's figures
+are within 2% of these.
 
 The table gives the density of each layer of the base in run R16 from ``flow/density_report.py``, globally and
 in the kit's windows of 800 µm, against the kit's rules. The ECO revision's figures differ by less than 0.4
@@ -256,24 +278,28 @@ Views
 
 ``make views`` writes the views of both revisions, in ``build/neman_pu/views`` and ``build/neman_pu/eco/views``.
 
-==================================  ========================================================================
-file                                contents
-==================================  ========================================================================
-neman_pu.gds                        layout with the kit's cells and the SRAM layout merged, and the fill
-neman_pu.lef                        abstract, with pins, supply straps, antenna data and obstructions
-neman_pu.func.slow.lib (typ, fast)  timing models neman_pu_func_slow, _typ and _fast of mode func
-neman_pu.shift.slow.lib (fast)      timing models neman_pu_shift_slow and _fast of mode shift
-neman_pu.func.slow.sdc (typ, fast)  hand-off constraints of mode func with each corner's port delays
-neman_pu.shift.slow.sdc (fast)      hand-off constraints of mode shift with each corner's port delays
-neman_pu.v                          final netlist
-neman_pu.slow.spef (typ, fast)      parasitics, the capacitance unit carrying the corner's factor
-==================================  ========================================================================
+====================================  ========================================================================
+file                                  contents
+====================================  ========================================================================
+neman_pu.gds                          layout with the kit's cells and the SRAM layout merged, and the fill
+neman_pu.lef                          abstract, with pins, supply straps, antenna data and obstructions
+neman_pu.func.slow.lib (typ, fast)    timing models neman_pu_func_slow, _typ and _fast of mode func
+neman_pu.shift.slow.lib (typ, fast)   timing models neman_pu_shift_slow, _typ and _fast of mode shift
+neman_pu.func.slow.sdc (typ, fast)    hand-off constraints of mode func with each corner's port delays
+neman_pu.shift.slow.sdc (typ, fast)   hand-off constraints of mode shift with each corner's port delays
+neman_pu.v                            final netlist
+neman_pu.slow.spef (typ, fast)        parasitics, the capacitance unit carrying the corner's factor
+====================================  ========================================================================
 
 Each corner is written in a timer session with only that corner's libraries loaded: slow (1.08 V, 125 C),
-typical (1.2 V, 25 C) and fast (1.32 V, −40 C, SRAM view at −55 C). The wires are extracted once a corner
-with the kit's nominal rules, and the SPEF's capacitance unit is rewritten to the sign-off's RC of the
-corner, 1.12 PF for maximum RC at the slow corner, 1 PF at the typical and 0.88 PF for minimum RC at the fast
-corner. Each timing model is written from the hand-off SDC of its mode and corner with a propagated clock and
+typical (1.2 V, 25 C) and fast (1.32 V, −40 C, SRAM view at −55 C), for both modes. The wires are extracted
+once from the final DEF with the kit's technology LEF and nominal rules, in OpenROAD as the sign-off extracts
+them, and the SPEF's capacitance unit is rewritten to the sign-off's RC of each corner, 1.12 PF for maximum
+RC at the slow corner, 1 PF at the typical and 0.88 PF for minimum RC at the fast corner. The SPEF therefore
+equals the sign-off's extraction apart from its header. Up to release 1.2 the views took the router's own
+extraction, whose database carries a tenth of the kit's via resistance. The SPEF and the Liberty views made
+from it leave out the fill (section Fill and density), coupling below 0.1 fF, which the extraction grounds,
+and the SRAMs' inner wiring, which their Liberty covers. Each timing model is written from the hand-off SDC of its mode and corner with a propagated clock and
 without the port drivers, and the abstract in the typical session of mode func. The Liberty gives delays
 without derates, which the chip's timer applies to the block's arcs as to any cell, and checks with the
 block's derates counted. Clock uncertainty and the port drivers are left to the chip, so the clock-tree paths
@@ -316,11 +342,11 @@ What was not checked
 
 - The views are compared with the timer that wrote them, not with the sign-off's timer, so a fault shared by
   its model writer and its analysis would pass.
-- Mode shift has views and hand-off constraints at the slow and fast corners only, not at the typical one.
 - The Liberty gives rst_n a setup arc against clk, because a timing model cannot carry a maximum delay, and
   the check times the block the same way. The bound of the hand-off SDC applies at the chip.
 - The kit's density rules were not run by the block's sign-off, since they hold a whole die. The chip must
   run them with its TopMetal2 in place.
-- The SPEF, and the Liberty views made from it, leave out the fill, whose coupling was estimated and not
-  extracted (section Fill and density).
+- The SPEF, and the Liberty views made from it, leave out the fill. Its cost was extracted by the fill
+  timing check with the fill grounded, not floating, and for setup at the slow corner and hold at the fast
+  one only (section Fill and density).
 - The static drop rests on the assumed TopMetal2 straps, and dynamic drop was not analysed.

@@ -623,8 +623,11 @@ Reset and scan
 
 rst_n is asynchronous and active low. reset_sync asserts the internal reset as soon as rst_n falls and
 releases it at the second rising edge of clk after rst_n rises. in_ready is a reset register and rises at
-the third edge. The internal reset is buffered as an ordinary net and timed for recovery and removal against
-clk. It reaches the control state (the schedule bus, framing, counters, valid bits, gate enables, the
+the third edge. The internal reset is built as a tree after global placement: its 253 flip-flops are split along the
+longer side into leaves of at most 8, each with a buffer at the centre of its loads, and the levels above
+up to one root buffer at the centre of them all. Repair then buffers the trunk from the synchronizer, which
+stands beside rst_n in the south-west corner, to the root. The reset is timed for recovery and removal
+against clk. It reaches the control state (the schedule bus, framing, counters, valid bits, gate enables, the
 configuration staging register with its defaults, the bank selects and the queue pointers) and every output
 register (in_ready, out_valid, out_last, out_data). Other datapath registers are not reset and are qualified
 by valid bits or by the schedule. The SRAM enables are decoded from reset registers, so no SRAM is accessed
@@ -857,7 +860,11 @@ table the rising delay runs from 5.152 ns to 5.464 ns. The rising figure at 10 f
      - 1.09
 
 Nothing else may stand between A_DOUT and the read register, which is why the mux and the register of each
-bit sit under its A_DOUT pins and the read bus leaves the channel only from the register.
+bit sit under its A_DOUT pins and the read bus leaves the channel only from the register. A read register
+whose functional loads lie more than 100 µm away after placement drives them through an sg13g2_buf_4 of its
+own, placed beside it and kept from repair (107 of the 256 in release 1.3), so that the long wire, the
+fill's coupling on it and any later tap load a buffer and not the register. The next flip-flop's scan input
+stays on the register, since the chains are ordered again after the clock tree.
 
 SRAM write
 ~~~~~~~~~~
@@ -1195,7 +1202,7 @@ are given below, with fan-out buffers and flip-flops counted apart.
      - 225
 
 Repair then adds buffers and sizes the patch's own cells. The cells added and the setup slack at the slow
-corner, by the script's extraction and by the sign-off, are given below for one build of the base at each
+corner, by the script's extraction and by the sign-off, are given below for release 1.2's base layout at each
 margin. The script reads the worst path 0.04 to 0.08 ns slower than the sign-off does, mostly in the clock
 network's wires, so a margin in the script holds at least as much in the sign-off.
 
@@ -1223,6 +1230,31 @@ network's wires, so a margin in the script holds at least as much in the sign-of
      - 264
      - 0.164 ns
      - 0.197 ns
+
+Release 1.3's base drives the far loads of its read registers through buffers (section SRAM read), and the
+patch's taps join those buffers' nets wherever the wire passes nearer. Each lane flag's sg13g2_buf_4 stands
+beside the gate that drives it, so that the buffer drives the long wire to the accumulators. Placed midway
+to its loads, as before, it left an sg13g2_a22oi_1 driving 142 fF, and the flag path lost 0.44 ns to the
+fill. On that base the patch misses setup by nothing before repair (+0.015 ns on the script's extraction).
+The fill costs the ECO's worst paths about 0.15 ns of setup (``make fill-timing``, run record *R21 release
+1.3 base and ECO margin*), so repair works to ``ECO_SETUP_MARGIN`` = 0.2 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - ``ECO_SETUP_MARGIN``, release 1.3
+     - cells added
+     - sign-off's extraction, no fill
+     - with the fill
+   * - 0.1 ns
+     - 234
+     - +0.197 ns
+     - +0.045 ns
+   * - 0.2 ns
+     - 240
+     - +0.213 ns
+     - +0.066 ns
 
 The base cells that the ECO may change are listed in ``eco/changes.txt``, each by the kept net that it
 drives, since synthesis numbers the cells anew in each build. The list also names the new flip-flops by
