@@ -12,7 +12,8 @@ import time
 
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
 MODES = ["func", "shift"]
-CHECKS = [("slow", "setup"), ("fast", "hold")]
+CORNERS = ["slow", "typ", "fast"]
+CHECKS = ["setup", "hold"]
 # the read registers and the buffers that carry their far loads
 READ_BUS_DRIVER = re.compile(r"(u_event_store\.read_data_\d+_reg:Q|read_buffer_\d+_\d+:X)$")
 # the SPEF's capacitances carry six digits, so smaller changes are rounding
@@ -124,7 +125,8 @@ def clock_nets(path):
 def read_timing(text, log, mode, corner, check):
     header = f"fill timing: {mode} {corner} {check}"
     lines = text.splitlines()
-    start, end = lines.index(header), lines.index("fill timing: end")
+    start = lines.index(header)
+    end = lines.index("fill timing: end", start)
     worst, paths = None, []
     for line in lines[start + 1:end]:
         words = line.split()
@@ -187,32 +189,33 @@ def main():
             if not any(row.startswith(line) for row in text.splitlines()):
                 raise CheckError(f"extract.{name}.log: no line '{line}'")
 
-    def timing(mode, corner, check, name):
+    def timing(mode, corner, name):
         log = os.path.join(work, f"timing.{mode}.{corner}.{name}.log")
         environment = {"STAGE": args.stage, "CORNER": corner, "MODE": mode, "SDC": sdcs[mode],
                        "SPEF": os.path.join(work, f"{name}.{corner}.spef"), "PLATFORM_DIR": args.platform}
         text = run(router + [os.path.join(here, "fill_timing.tcl")], log, environment,
-                   [f"fill timing: {mode} {corner} {check}", "fill timing: end"])
-        return read_timing(text, log, mode, corner, check)
+                   [f"fill timing: {mode} {corner} {check}" for check in CHECKS] + ["fill timing: end"])
+        return {check: read_timing(text, log, mode, corner, check) for check in CHECKS}
 
     # fill shapes and the extraction without fill first, then every extraction with fill and the
     # timing without it, then the timing with fill
     started = time.time()
     slacks, paths = {}, {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(args.jobs, 1)) as pool:
-        first = [pool.submit(shapes), pool.submit(extract, "without", [], ["slow", "fast"])]
+        first = [pool.submit(shapes), pool.submit(extract, "without", [], CORNERS)]
         shapes_log = first[0].result()
         first[1].result()
-        second = [pool.submit(extract, "with", LAYERS, ["slow", "fast"])]
+        second = [pool.submit(extract, "with", LAYERS, CORNERS)]
         second += [pool.submit(extract, layer, [layer], ["slow"]) for layer in LAYERS]
-        runs = {(mode, corner, check, "without"): pool.submit(timing, mode, corner, check, "without")
-                for mode in MODES for corner, check in CHECKS}
+        runs = {(mode, corner, "without"): pool.submit(timing, mode, corner, "without")
+                for mode in MODES for corner in CORNERS}
         for job in second:
             job.result()
-        runs.update({(mode, corner, check, "with"): pool.submit(timing, mode, corner, check, "with")
-                     for mode in MODES for corner, check in CHECKS})
-        for key, job in runs.items():
-            slacks[key], paths[key] = job.result()
+        runs.update({(mode, corner, "with"): pool.submit(timing, mode, corner, "with")
+                     for mode in MODES for corner in CORNERS})
+        for (mode, corner, name), job in runs.items():
+            for check, (worst, found) in job.result().items():
+                slacks[mode, corner, check, name], paths[mode, corner, check, name] = worst, found
 
     # capacitance by class and by layer, at the slow corner
     without, drivers = read_spef(os.path.join(work, "without.slow.spef"), drivers=True)
@@ -242,13 +245,12 @@ def main():
              "",
              f"{'worst slack (ns)':<22} {'without fill':>12} {'with fill':>12} {'change':>10}"]
     failures = []
-    for mode in MODES:
-        for corner, check in CHECKS:
-            before, after = slacks[mode, corner, check, "without"], slacks[mode, corner, check, "with"]
-            lines.append(f"{mode + ' ' + check + ' ' + corner:<22} {before:12.6f} {after:12.6f} {after - before:10.6f}")
-            if after < 0:
-                failures.append(f"{mode} {check} at {corner} is {after:.6f} ns with fill")
-    for corner, check in CHECKS:
+    for mode, check, corner in [(m, k, c) for m in MODES for k in CHECKS for c in CORNERS]:
+        before, after = slacks[mode, corner, check, "without"], slacks[mode, corner, check, "with"]
+        lines.append(f"{mode + ' ' + check + ' ' + corner:<22} {before:12.6f} {after:12.6f} {after - before:10.6f}")
+        if after < 0:
+            failures.append(f"{mode} {check} at {corner} is {after:.6f} ns with fill")
+    for check, corner in [(k, c) for k in CHECKS for c in CORNERS]:
         for name in ["without", "with"]:
             lines += ["", f"ten worst {check} paths, func mode, {corner} corner, {name} fill",
                       f"{'slack':>9}  {'endpoint':<52} startpoint"]
