@@ -6,9 +6,10 @@ Neman-PU is handed to the chip as one hard block in IHP SG13G2, top cell neman_p
 edge, the jets leave on the east edge, and the clock enters at the south-west corner, where the chip's clock
 spine ends. Eight SRAMs stand in a stack against the north edge, and the logic fills the south region below
 them (*Neman-PU plan*, section Floorplan). The block comes in two revisions, the base and the saturation
-ECO, which share the outline, the pins and the abstract. The figures below come from run R16, the first clean
-build of both revisions of release 1.2, unless another run is named. Runs R17 and R18 made the same layouts
-byte for byte, and R18 signed off both revisions.
+ECO, which share the outline, the pins and the abstract. The figures below come from run R24, the clean
+build of both revisions at the release 1.3 commit, which signed off both, unless another run is named. Its
+sign-off figures equal those of run R22 at the commit before, whose layouts are those of run R21's build
+byte for byte.
 
 Outline and pins
 ----------------
@@ -40,13 +41,13 @@ The clock enters on clk, a Metal2 pin on the south edge 20.16 µm from the south
 A trunk of sg13g2_buf_16 buffers takes it across the south region and up the strips beside the SRAM stack to
 12 taps (*Neman-PU plan*, section Clock structure). The chip balances the end of its spine against the
 figures below, which are late arrivals of the rising edge with the 5% derate on nominal extraction, with
-sg13g2_buf_4 driving clk, over 5,047 sinks including the eight SRAM clock pins, in run R16.
+sg13g2_buf_4 driving clk, over 5,047 sinks including the eight SRAM clock pins, in run R24.
 
 ======  ================  ===============  =========  ========================
 corner  earliest arrival  insertion delay  skew       SRAM clock pins
 ======  ================  ===============  =========  ========================
-slow    1.937 ns          2.383 ns         0.446 ns   1.937 ns to 1.949 ns
-fast    0.839 ns          1.034 ns         0.195 ns   0.839 ns to 0.843 ns
+slow    1.937 ns          2.292 ns         0.356 ns   1.937 ns to 1.946 ns
+fast    0.839 ns          1.003 ns         0.164 ns   0.839 ns to 0.842 ns
 ======  ================  ===============  =========  ========================
 
 The specification limits insertion delay to 2.7 ns and skew to 0.6 ns at the slow corner, to match the
@@ -70,27 +71,27 @@ session with only that corner's libraries and the sign-off's RC of the corner. I
 register midway between its early and late arrival, macros and clock gates left out, and picks the one
 nearest the mean as the reference. An input's late delay adds the reference's late arrival and its early
 delay the early arrival, and an output's late delay takes off the early arrival and its early delay the late
-one. The tree is about 1.16 ns faster at the fast corner than at the slow one, so each corner has its own
+one. The tree is about 1.29 ns faster at the fast corner than at the slow one, so each corner has its own
 file, and the chip must time each corner with that corner's file. The table gives the base's reference and
-the delays of mode func in run R16.
+the delays of mode func in run R24.
 
 =============================  ==================================  ==================================  ==================================
 mode func, base                slow, maximum RC                    typical, nominal RC                 fast, minimum RC
 =============================  ==================================  ==================================  ==================================
-reference register             u_output_stage.queue_word_13_2_reg  u_output_stage.queue_word_9_8_reg   u_window_unit.sum_odd_4_2_reg
-arrival, early and late (ns)   2.0775, 2.2961                      1.2994, 1.4361                      0.8725, 0.9643
-element inputs, max and min    5.896, 2.077                        5.036, 1.299                        4.564, 0.873
-in_ready, max and min          1.523, −2.296                       2.301, −1.436                       2.727, −0.964
-jet outputs, max and min       0.773, −2.296                       1.551, −1.436                       1.977, −0.964
-scan_in, max and min           4.435, 2.077                        3.575, 1.299                        3.103, 0.873
-scan_out, max and min          0.061, −2.296                       0.839, −1.436                       1.266, −0.964
+reference register             u_output_stage.queue_word_11_1_reg  u_window_unit.column_sum_1_7_8_reg  u_jet_builder.jet_col_1_0_reg
+arrival, early and late (ns)   2.0904, 2.3104                      1.3364, 1.4771                      0.9214, 1.0184
+element inputs, max and min    5.910, 2.090                        5.077, 1.336                        4.618, 0.921
+in_ready, max and min          1.510, −2.310                       2.264, −1.477                       2.679, −1.018
+jet outputs, max and min       0.760, −2.310                       1.514, −1.477                       1.929, −1.018
+scan_in, max and min           4.449, 2.090                        3.616, 1.336                        3.157, 0.921
+scan_out, max and min          0.048, −2.310                       0.802, −1.477                       1.217, −1.018
 =============================  ==================================  ==================================  ==================================
 
 The element inputs are in_valid, in_sof, in_cfg and in_data, and the jet outputs out_valid, out_last and
-out_data. In mode shift, at the slow and fast corners, every input has the budget of 6 ns added to the
-reference's late arrival as its maximum (8.296 ns slow, 6.964 ns fast) and the early arrival as its minimum,
-and every output 6 ns less the early arrival as its maximum (3.923 ns slow, 5.127 ns fast) and the negative
-late arrival as its minimum. rst_n has no port delay. It is bounded by a maximum delay from the pin, 3.564 ns
+out_data. In mode shift every input has the budget of 6 ns added to the reference's late arrival as its
+maximum (8.310 ns slow, 7.477 ns typical, 7.018 ns fast) and the early arrival as its minimum, and every
+output 6 ns less the early arrival as its maximum (3.910 ns slow, 4.664 ns typical, 5.079 ns fast) and the
+negative late arrival as its minimum. rst_n has no port delay. It is bounded by a maximum delay from the pin, 3.564 ns
 in mode func and 6 ns in mode shift, with hold cut (section Reset).
 
 Output slacks taken with the hand-off SDC are lower than those of the block's own constraints by the clock
@@ -98,21 +99,21 @@ reconvergence credit. In the block the reference register shares part of the tre
 register, and the timer removes the pessimism of the shared part. No receiver outside the block shares the
 tree, so the hand-off SDC gets no such credit. Inputs get none in either set of constraints. ``make
 view-check`` measures the credit as the difference of each port's worst slack with and without it, the same
-for setup and hold. The table gives run R16's figures of mode func for the base. Mode shift gave the same at
-the slow and fast corners.
+for setup and hold. The table gives run R24's figures of mode func for the base. Mode shift gave the same at
+each corner.
 
 ======  ==================  ===================================  ==================
 corner  in_ready            out_valid, out_last, out_data        scan_out
 ======  ==================  ===================================  ==================
-slow    137.1 ps            191.3 ps                             39.6 to 191.3 ps
-typ     85.4 ps             119.4 ps                             24.7 to 126.6 ps
-fast    16.6 ps             16.6 ps                              16.6 to 53.6 ps
+slow    140.1 ps            192.1 to 202.1 ps                    39.0 to 202.1 ps
+typ     24.7 ps             24.7 ps                              24.7 to 80.2 ps
+fast    61.5 ps             61.5 ps                              17.0 to 61.5 ps
 ======  ==================  ===================================  ==================
 
 The credit depends on how much of the tree the reference shares with the launching register, so it changes
-with the reference from corner to corner and from revision to revision. The ECO's reference registers are
-others, and its credit was 39.6 ps at the slow corner (scan_out up to 190.4 ps), 85.5 to 94.2 ps at the
-typical corner and 16.6 ps at the fast corner (scan_out up to 79.5 ps). Release 1.1 gave 39.3 ps at the slow
+with the reference from corner to corner and from revision to revision. The ECO's credit was 140.2 ps on
+in_ready and 192.0 ps on the jet outputs at the slow corner (scan_out 39.0 to 192.0 ps), 24.7 ps at the
+typical corner and 61.5 ps at the fast corner (scan_out from 17.0 ps). Release 1.1 gave 39.3 ps at the slow
 corner (run R10).
 
 Power feed
@@ -128,14 +129,14 @@ into ``signoff/power_sources.toml``. A chip grid with sparser or shifted straps 
 =====  ===================  ==========================
 rail   static drop          worst point (µm)
 =====  ===================  ==========================
-VDD    0.051% (0.61 mV)     65.76, 555.66
-VSS    0.048% (0.58 mV)     977.52, 1,126.44
+VDD    0.049% (0.59 mV)     150.72, 1,152.90
+VSS    0.055% (0.66 mV)     979.20, 1,254.96
 =====  ===================  ==========================
 
-The analysis takes the activity of the sustained workload, which draws 67.47 mW at the typical corner, 29.27
+The analysis takes the activity of the sustained workload, which draws 67.41 mW at the typical corner, 29.27
 mW of it in the SRAMs (81.1 mW and 34.6 mW in release 1.1). The sign-off holds the block alone to the
 specification's 3% per rail from its feed points, and the drops of chip and block add. Where the chip holds
-the whole path from its supply to the cells to 3%, the block's 0.051% leaves about 2.95% per rail to the
+the whole path from its supply to the cells to 3%, the block's 0.055% leaves about 2.94% per rail to the
 chip's network down to the TopMetal2 straps.
 
 Layers over the block
@@ -162,24 +163,36 @@ objects are not extracted either, and fill drawn as ground wiring would make som
 part of VSS in the hand-off database (run record *R20 fill in the extraction*). ``make fill-timing``
 therefore times each revision with its fill as an own check. It copies the metal fill of the filled GDS into
 a scratch copy of the final layout as boxes of VSS, extracts it with the sign-off's rules and factors, and
-times both modes with the committed constraints, setup at the slow corner and hold at the fast one. Grounded
-fill bounds floating fill from above, so the setup figures are the worst case. The active fill has no layer
-in the extraction's rules and is left out. The check fails on a negative slack, a missing report or a line
-that it cannot read. Release 1.3's figures, from run R22:
+times setup and hold of both modes at the slow, typical and fast corners with the committed constraints,
+each corner in a timer session of its own. Grounded fill bounds floating fill from above, so the setup
+figures are the worst case. The active fill has no layer in the extraction's rules and is left out. The
+check fails on a negative slack, a missing report or a line that it cannot read. Release 1.3's figures, from
+run R24:
 
 =====================  ================  ==============  ================  ==============
 worst slack            base, no fill     base, fill      ECO, no fill      ECO, fill
 =====================  ================  ==============  ================  ==============
 func setup, slow       +0.189 ns         +0.050 ns       +0.213 ns         +0.066 ns
+func setup, typ        +2.097 ns         +1.971 ns       +2.097 ns         +1.971 ns
+func setup, fast       +2.531 ns         +2.453 ns       +2.531 ns         +2.453 ns
+func hold, slow        +0.333 ns         +0.334 ns       +0.333 ns         +0.334 ns
+func hold, typ         +0.181 ns         +0.186 ns       +0.181 ns         +0.182 ns
 func hold, fast        +0.077 ns         +0.084 ns       +0.077 ns         +0.080 ns
 shift setup, slow      +0.877 ns         +0.502 ns       +0.824 ns         +0.470 ns
+shift setup, typ       +2.902 ns         +2.693 ns       +2.872 ns         +2.675 ns
+shift setup, fast      +4.001 ns         +3.889 ns       +3.985 ns         +3.879 ns
 =====================  ================  ==============  ================  ==============
+
+Mode shift's hold equals mode func's at each corner. At the typical and fast corners setup is bound by the
+input ports ``in_sof`` and ``in_valid`` into ``u_input_stage.window_enable_reg``, which keep about 2 ns.
 
 The fill costs the read bus most: the base's worst path, from ``u_event_store.read_data_82_reg`` to
 ``band_sum_70``, loses 0.139 ns, and the ECO's flag paths and band sums about 0.15 ns, which the ECO's repair
 margin of 0.2 ns covers (*Neman-PU plan*, section Saturation ECO). Mode shift's worst path is the 6 ns bound
-from rst_n over the reset trunk, which loses 0.37 ns. Hold rises slightly, since the clock's own wires slow
-with the fill. In release 1.2 the base kept +0.064 ns with the fill and the ECO fell to −0.087 ns.
+from rst_n over the reset trunk, which loses 0.37 ns. Hold rises by less than 7 ps at every corner,
+since the clock's own wires slow with the fill. In release 1.2 the base kept +0.064 ns with the fill and
+the ECO fell to −0.087 ns. Since both revisions keep positive slack with the fill at every corner and mode,
+the fill itself was not changed, and no keep-out around the read bus or the clock nets was needed.
 
 The fill adds 44.3 pF to the base's nets at the slow corner, 1.31 pF of it on the 363 nets of the read bus
 (the read registers' and their buffers'), 3.01 pF on the 1,335 clock nets and 40.0 pF on the rest. No net
@@ -187,20 +200,20 @@ gains more than 72 fF (in_valid, a long net along the west edge). By layer of th
 10.6 pF, Metal4 9.8 pF, Metal5 8.2 pF, Metal2 7.9 pF, TopMetal1 5.4 pF and Metal1 3.1 pF. The ECO's figures
 are within 2% of these.
 
-The table gives the density of each layer of the base in run R16 from ``flow/density_report.py``, globally and
-in the kit's windows of 800 µm, against the kit's rules. The ECO revision's figures differ by less than 0.4
-points.
+The table gives the density of each layer of the base in run R24 from ``flow/density_report.py``, globally and
+in the kit's windows of 800 µm, against the kit's rules. The ECO revision's figures differ by less than 1.4
+points, its lowest window being Metal5's at 33.74%.
 
 =========  ==========  ===================  =================  ===================
 layer      global      rule                 windows            rule in a window
 =========  ==========  ===================  =================  ===================
-Activ      37.49%      35% to 55%           35.41% to 40.43%   25% to 65%
-GatPoly    23.27%      at least 15%
-Metal1     43.24%      35% to 60%           42.14% to 44.49%   25% to 75%
-Metal2     44.47%      35% to 60%           39.16% to 47.88%   25% to 75%
-Metal3     44.21%      35% to 60%           38.21% to 46.92%   25% to 75%
-Metal4     43.02%      35% to 60%           34.99% to 48.77%   25% to 75%
-Metal5     42.43%      35% to 60%           34.63% to 47.72%   25% to 75%
+Activ      37.52%      35% to 55%           35.44% to 40.46%   25% to 65%
+GatPoly    23.26%      at least 15%
+Metal1     43.22%      35% to 60%           42.16% to 44.48%   25% to 75%
+Metal2     44.52%      35% to 60%           39.16% to 47.79%   25% to 75%
+Metal3     44.22%      35% to 60%           38.46% to 46.97%   25% to 75%
+Metal4     42.86%      35% to 60%           34.92% to 49.02%   25% to 75%
+Metal5     42.74%      35% to 60%           35.11% to 48.25%   25% to 75%
 TopMetal1  39.60%      25% to 70%
 TopMetal2  0.00%       25% to 70%, chip's
 =========  ==========  ===================  =================  ===================
@@ -211,7 +224,7 @@ The block's sign-off runs the kit's main and extra DRC rules on the filled GDS, 
 Those rules hold a whole die, TopMetal2's global density among them, and the block is not one. The chip runs
 them on its own GDS with the block inside, and ``flow/density_report.py`` measures the layers that the block
 draws so that the chip can plan its fill. Every one of them meets the kit's global and window rules in
-run R16.
+run R24, on both revisions.
 
 Scan and test mode
 ------------------
@@ -255,22 +268,22 @@ in such a jet's ET field and with jets that the threshold would have dropped, st
 jet beats an event.
 
 Macros, clock tree, power grid, pins and outline are frozen, and the abstract LEFs of the two revisions are
-identical byte for byte. In run R16 the patch on the routed base added 284 cells: 12 sg13g2_sdfrbp_1 flag
-flip-flops, 260 gates, among them 16 sg13g2_buf_4 that drive the flags to the accumulators and 12 fan-out
-buffers, and 12 cells of setup repair. Setup repair resized 2 base cells and moved none, and the patch
-removed the 6 gates of the base's threshold pass that it left without loads. The flag flip-flops join the
-accumulators' clock leaves, which then carry up to 8 sinks, their scan-enable leaves, which carry up to 8
-loads, and the scan chains, which grow to 631 or 632 flip-flops.
+identical byte for byte. In run R24 the patch on the routed base added 240 cells: 12 sg13g2_sdfrbp_1 flag
+flip-flops, 198 gates, among them 16 sg13g2_buf_4 that drive the flags to the accumulators and 14 fan-out
+buffers, and 30 cells of setup repair. No base cell was resized or moved, and the patch removed the 6 gates of
+the base's threshold pass that it left without loads, which ``eco/changes.txt`` allows. The flag flip-flops
+join the accumulators' clock leaves, which then carry up to 8 sinks, their scan-enable leaves, which carry up
+to 8 loads, and the scan chains, which grow to 631 or 632 flip-flops.
 
 ============================================  ===================================  ====================================
-slow corner, run R16                          base                                 ECO
+slow corner, run R24                          base                                 ECO
 ============================================  ===================================  ====================================
-reference register of the hand-off SDC        u_output_stage.queue_word_13_2_reg   u_density_unit.remain_0_1_3_reg
-mean register arrival                         2.1868 ns                            2.1884 ns
-maximum input delay of in_data                5.896 ns                             5.898 ns
-maximum output delay of out_data              0.773 ns                             0.771 ns
-clock latency of the Liberty, early and late  1.728 ns, 2.383 ns                   1.729 ns, 2.386 ns
-insertion delay and skew, clock report        2.383 ns, 0.446 ns                   2.386 ns, 0.448 ns
+reference register of the hand-off SDC        u_output_stage.queue_word_11_1_reg   u_output_stage.queue_word_11_17_reg
+mean register arrival                         2.2004 ns                            2.2017 ns
+maximum input delay of in_data                5.910 ns                             5.912 ns
+maximum output delay of out_data              0.760 ns                             0.758 ns
+clock latency of the Liberty, early and late  1.747 ns, 2.363 ns                   1.748 ns, 2.371 ns
+insertion delay and skew, clock report        2.292 ns, 0.356 ns                   2.295 ns, 0.358 ns
 ============================================  ===================================  ====================================
 
 Views
@@ -317,17 +330,17 @@ its own on that corner's SPEF. It compares the Liberty's setup and hold at every
 clock to output at every output, and its clock latency, with the block timed from the hand-off SDC. It then
 times every port with the mode's own constraints, whose port delays count from a register inside the
 block, and with the hand-off SDC of that corner, and compares each port's worst setup and hold slack, with
-the reconvergence credit left out of the first. Every difference must lie within 5 ps. In run R16 both
-revisions passed, with 348 pins matched and 2,056 figures compared in each view. The table gives the largest
-difference of the base revision's views from the block in each class, which is the same in mode shift at the
-slow and fast corners.
+the reconvergence credit left out of the first. Every difference must lie within 5 ps. In run R24 both
+revisions passed, with 348 pins matched and 2,056 figures compared in each view of mode func and 2,057 in each
+of mode shift. The table gives the largest difference of the base revision's views from the block in each
+class, which is the same in mode shift at each corner.
 
 ======  ========  ========  ============  =============  ==============  =========================
 corner  setup     hold      output, late  output, early  port slacks     clock latency (block)
 ======  ========  ========  ============  =============  ==============  =========================
-slow    +0.01 ps  +0.01 ps  +1.63 ps      −2.54 ps       0.00 ps         1.728 ns, 2.383 ns
-typ     +0.01 ps  +0.01 ps  +1.03 ps      −1.64 ps       0.00 ps         1.077 ns, 1.481 ns
-fast    +0.02 ps  +0.01 ps  +0.72 ps      −1.10 ps       0.00 ps         0.728 ns, 0.989 ns
+slow    +0.01 ps  +0.01 ps  +1.87 ps      −2.58 ps       0.00 ps         1.747 ns, 2.363 ns
+typ     +0.01 ps  +0.01 ps  +1.18 ps      −1.97 ps       0.00 ps         1.112 ns, 1.530 ns
+fast    +0.01 ps  +0.01 ps  +0.84 ps      −0.98 ps       0.00 ps         0.770 ns, 1.070 ns
 ======  ========  ========  ============  =============  ==============  =========================
 
 The check fails as it should on port delays of the wrong corner. With the slow corner's hand-off SDC in
@@ -347,6 +360,5 @@ What was not checked
 - The kit's density rules were not run by the block's sign-off, since they hold a whole die. The chip must
   run them with its TopMetal2 in place.
 - The SPEF, and the Liberty views made from it, leave out the fill. Its cost was extracted by the fill
-  timing check with the fill grounded, not floating, and for setup at the slow corner and hold at the fast
-  one only (section Fill and density).
+  timing check with the fill grounded, not floating (section Fill and density).
 - The static drop rests on the assumed TopMetal2 straps, and dynamic drop was not analysed.

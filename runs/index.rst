@@ -17,4 +17,8 @@ the power and area of the release 1.1 base `R13 <r13-power-before.rst>`_, the fa
 demonstrations of the own checks `R14 <r14-demos.rst>`_, the closure of release 1.2
 `R15 <r15-closure.rst>`_, its first clean build `R16 <r16-signoff.rst>`_ with its power against release 1.1
 `R16 power <r16-power.rst>`_, the clean build at its commit `R17 <r17-signoff.rst>`_, and the
-release commit rebuilt `R18 <r18-signoff.rst>`_ with its release runs `R19 <r19-release.rst>`_.
+release commit rebuilt `R18 <r18-signoff.rst>`_ with its release runs `R19 <r19-release.rst>`_, the fill in the extraction and the
+fill timing check on release 1.2 `R20 <r20-fill.rst>`_, the release 1.3 base and ECO margin
+`R21 <r21-base-eco.rst>`_, its clean build `R22 <r22-signoff.rst>`_ with the release runs that a machine
+shutdown cut off `R23 <r23-release.rst>`_, the release commit rebuilt with the fill check at every corner
+`R24 <r24-signoff.rst>`_ and its release runs `R25 <r25-release.rst>`_.

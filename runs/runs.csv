@@ -19,3 +19,9 @@ R16,8abfb5c,6,"clean make signoff: base passed every check but the record, which
 R17,f76ce76,6,"clean make signoff at release 1.2: base SIGNOFF PASS; ECO failed one frozen item (two exceptions for cells resized in place, fixed in 19ab836 and passing --only frozen on R17's layout); every own check passes; layouts equal R16's",37462 / 37802 (+284 cells in layout),+0.158 / +0.003,0,+0.090 / +0.088 (fast),"0 in channels","0 main, 0 extra",1158.72 x 1855.98
 R18,fb09f33,6,"clean make signoff at release 1.2: SIGNOFF PASS for both revisions, every own check passes; layouts equal R16's and R17's",37462 / 37802 (+284 cells in layout),+0.158 / +0.003,0,+0.090 / +0.088 (fast),"0 in channels","0 main, 0 extra",1158.72 x 1855.98
 R19,fb09f33,6,"signoff --release on R18's base and ECO: SIGNOFF PASS for both, lock compared",37462 / 37802,+0.158 / +0.003,0,+0.090 / +0.088 (fast),"0 in channels","0 main, extra rules not run at a release",1158.72 x 1855.98
+R20,13d586d,6,"fill in the extraction tried on R18's base (dbFill not extracted, VSS boxes extracted); fill timing check on R18's layouts: ECO fails by 0.087 ns with the fill",37462 / 37802,+0.157 / +0.001 (+0.064 / -0.087 with fill),0,+0.089 / +0.045 (fast),,,1158.72 x 1855.98
+R21,7809f24,6,"release 1.3 base (read buffers, reset tree) and ECO at repair margins 0.1 to 0.3 ns, judged by --only checks and the fill check; sign-off record renewed from its build",37462 / 37802 (+240 cells in layout),+0.190 / +0.215 (+0.050 / +0.066 with fill),0,+0.077 / +0.077 (fast),"0 in channels",not run,1158.72 x 1855.98
+R22,44a57b9,6,"clean make signoff at release 1.3: SIGNOFF PASS for both revisions, every own check passes including the fill check; layouts equal R21's",37462 / 37802 (+240 cells in layout),+0.190 / +0.215 (+0.050 / +0.066 with fill),0,+0.077 / +0.077 (fast),"0 in channels","0 main, 0 extra",1158.72 x 1855.98
+R23,44a57b9,6,"signoff --release in R22's build: base SIGNOFF PASS, lock compared; ECO's run cut off by a machine shutdown, no result",37462 / 37802,+0.190 / +0.215,0,+0.077 / +0.077 (fast),,"0 main, extra rules not run at a release",1158.72 x 1855.98
+R24,fd8ce04,6,"clean make signoff at release 1.3 on a new machine, fill check at every corner and mode: SIGNOFF PASS for both revisions, every own check passes; sign-off figures equal R22's",37462 / 37802 (+240 cells in layout),+0.190 / +0.215 (+0.050 / +0.066 with fill),0,+0.077 / +0.077 (fast; +0.084 / +0.080 with fill),"0 in channels","0 main, 0 extra",1158.72 x 1855.98
+R25,fd8ce04,6,"signoff --release on R24's base and ECO: SIGNOFF PASS for both, lock compared",37462 / 37802,+0.190 / +0.215,0,+0.077 / +0.077 (fast),,"0 main, extra rules not run at a release",1158.72 x 1855.98
