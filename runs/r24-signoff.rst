@@ -61,10 +61,9 @@ func hold, fast        +0.077288   +0.084215   +0.077287   +0.080166
 shift setup, slow      +0.876768   +0.501932   +0.823885   +0.469551
 shift setup, typ       +2.902208   +2.692879   +2.872423   +2.675145
 shift setup, fast      +4.001252   +3.888952   +3.985274   +3.879440
-shift hold, each       equal to func hold at each corner
 =====================  ==========  ==========  ==========  ==========
 
-Every corner and mode keeps positive setup and hold slack with the fill on both revisions. At the typical
+Mode shift's hold equals mode func's at each corner. Every corner and mode keeps positive setup and hold slack with the fill on both revisions. At the typical
 and fast corners setup is bound by input ports (``in_sof`` and ``in_valid`` to
 ``u_input_stage.window_enable_reg``), which the fill costs 0.13 and 0.08 ns. Hold moves by less than 7 ps at
 any corner, upward in every case. The slow-corner figures and the capacitance by class and layer equal
