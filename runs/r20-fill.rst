@@ -51,10 +51,10 @@ script read them after, which put one hold figure at −0.001 ns; fixed).
 
 Capacitance added by all fill, base, slow corner:
 
-=========  =====  =======  ==============  ==========
-class      nets   changed  total added     worst
-=========  =====  =======  ==============  ==========
-read bus   256    256      1,119.4 fF      49.1 fF
-clock      1,390  1,380    3,013.5 fF      27.3 fF
-other      42,713 39,867   40,089.2 fF     69.1 fF
-=========  =====  =======  ==============  ==========
+==========  ======  =======  ==============  ==========
+class       nets    changed  total added     worst
+==========  ======  =======  ==============  ==========
+read bus    256     256      1,119.4 fF      49.1 fF
+clock       1,390   1,380    3,013.5 fF      27.3 fF
+other       42,713  39,867   40,089.2 fF     69.1 fF
+==========  ======  =======  ==============  ==========
