@@ -284,13 +284,19 @@ $(ECO_FINAL)_filled.gds: $(STAMPS)/eco_fill.sum
 fill: $(FINAL)_filled.gds $(ECO_FINAL)_filled.gds
 
 # insertion delay, skew and fanout of the clock tree of $(1) at each corner, each in a session of
-# its own, with at most $(2) sinks on an accumulator leaf
+# its own on the sign-off's extraction of that corner (the views' extraction of the final DEF), with at
+# most $(2) sinks on an accumulator leaf
 define report_clock
+	DEF=$(abspath $(1)).def FILL= FILL_LAYERS= CORNERS="slow fast" SPEF=$(abspath $(1))_clock RCX_RULES=$(RCX_RULES) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(EXTRACTOR) flow/extract.tcl > $(1).clock_extract.log 2>&1 \
+	  || { tail -n 20 $(1).clock_extract.log; exit 1; }
 	for corner in slow fast; do \
-	  STAGE=$(abspath $(1)) CORNER=$$corner SDC=$(CURDIR)/constraints/func.sdc ACCUMULATOR_LEAF_LIMIT=$(2) \
-	    PLATFORM_DIR=$(PLATFORM_DIR) $(ROUTER) flow/clock_report.tcl > $(1).clock_$$corner.log 2>&1; \
-	  status=$$?; sed -n '/^clock report/,$$p' $(1).clock_$$corner.log; [ $$status -eq 0 ] || exit 1; \
+	  STAGE=$(abspath $(1)) CORNER=$$corner SPEF=$(abspath $(1))_clock.$$corner.spef SDC=$(CURDIR)/constraints/func.sdc \
+	    ACCUMULATOR_LEAF_LIMIT=$(2) PLATFORM_DIR=$(PLATFORM_DIR) $(ROUTER) flow/clock_report.tcl > $(1).clock_$$corner.log 2>&1; \
+	  status=$$?; if grep -q '^clock report' $(1).clock_$$corner.log; then sed -n '/^clock report/,$$p' $(1).clock_$$corner.log; \
+	    else tail -n 10 $(1).clock_$$corner.log; fi; [ $$status -eq 0 ] || exit 1; \
 	done
+	rm -f $(1)_clock.slow.spef $(1)_clock.fast.spef
 endef
 
 clock-report: $(FINAL).gds

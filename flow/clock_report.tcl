@@ -1,37 +1,72 @@
-set platform $::env(PLATFORM_DIR)
+source [file dirname [info script]]/corners.tcl
 set corner $::env(CORNER)
-set libraries [dict create \
-  slow {sg13g2_stdcell_slow_1p08V_125C RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C} \
-  fast {sg13g2_stdcell_fast_1p32V_m40C RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C}]
-foreach library [dict get $libraries $corner] {
-  read_liberty $platform/lib/$library.lib
-}
+read_corner $corner
 read_db $::env(STAGE).odb
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
 
-# routed wires are extracted, placed ones estimated
+# the sign-off's extraction of the corner: maximum RC with the kit's via resistance at slow, minimum
+# RC at fast, written by extract.tcl from the final DEF
+read_spef $::env(SPEF)
+
+# The constraints are read first without their port drivers, as the timing views are written, and the
+# drivers are set once the arrivals from an undriven clk pin are taken.
+set file [open $::env(SDC)]
+set lines [split [read $file] "\n"]
+close $file
+set port_drivers [lsearch -all -inline -regexp $lines {^\s*set_driving_cell\M}]
+if {![llength $port_drivers]} {
+  puts "FAIL $::env(SDC) sets no port driver"
+  exit 1
+}
+set undriven [file rootname $::env(STAGE)]_clock_$corner.sdc
+set file [open $undriven w]
+puts $file [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\M}] "\n"]
+close $file
+set ::clock_tree_built 1
+read_sdc $undriven
+file delete $undriven
+set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
-set routed 0
-foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL"} {
-    set routed 1
-    break
+
+# every driver of the clock network carries extracted parasitics, or nothing is judged
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated_count]} {
+  puts "FAIL the parasitic annotation report has no count of unannotated drivers"
+  exit 1
+}
+set unannotated {}
+set listing 0
+foreach line [split $annotation "\n"] {
+  if {[regexp {^Found \d+ unannotated drivers} $line]} {
+    set listing 1
+  } elseif {[regexp {^Found } $line]} {
+    set listing 0
+  } elseif {$listing && [string trim $line] ne ""} {
+    dict set unannotated [string trim $line] 1
   }
 }
-if {$routed} {
-  set spef [file rootname $::env(STAGE)]_clock_$corner.spef
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $spef
-  read_spef $spef
-  file delete $spef
-  set parasitics extracted
-} else {
-  estimate_parasitics -placement
-  set parasitics "estimated from the placement"
+if {[dict size $unannotated] != $unannotated_count} {
+  puts "FAIL the parasitic annotation report lists [dict size $unannotated] of $unannotated_count unannotated drivers"
+  exit 1
 }
+set drivers [list clk]
+set nets [list [[$block findBTerm clk] getNet]]
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|inv|slgcp)_} [[$inst getMaster] getName]]} continue
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend nets [$output getNet]
+        lappend drivers [$inst getName]/[[$output getMTerm] getName]
+      }
+    }
+  }
+}
+set unannotated_clock_drivers [lmap driver $drivers { expr {[dict exists $unannotated $driver] ? $driver : [continue]} }]
+set parasitics [format "extracted, %s RC (capacitance %s times nominal), kit via resistance, %d clock drivers" \
+  [dict get {slow maximum typ nominal fast minimum} $corner] [dict get $corner_capacitance $corner] [llength $drivers]]
 
 set insertion_limit [expr {[info exists ::env(INSERTION_LIMIT)] ? $::env(INSERTION_LIMIT) : 2.7}]
 set skew_limit [expr {[info exists ::env(SKEW_LIMIT)] ? $::env(SKEW_LIMIT) : 0.6}]
@@ -50,22 +85,33 @@ foreach inst [$block getInsts] {
   }
 }
 
-# late arrival of the rising edge at each sink, derates included
-set arrivals {}
-set unclocked 0
-foreach pin $sinks {
-  set arrival [get_property $pin arrival_max_rise]
-  if {$arrival eq "" || ![string is double $arrival] || abs($arrival) > 1e6} {
-    incr unclocked
-    continue
+# late arrival of the rising edge at each sink, derates included, sorted
+proc arrivals {sinks} {
+  set arrivals {}
+  foreach pin $sinks {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || ![string is double $arrival] || abs($arrival) > 1e6} {
+      incr ::unclocked
+      continue
+    }
+    lappend arrivals [list $arrival [get_full_name $pin]]
   }
-  lappend arrivals [list $arrival [get_full_name $pin]]
+  return [lsort -real -index 0 $arrivals]
 }
-set arrivals [lsort -real -index 0 $arrivals]
+
+# from an undriven clk pin, as the timing views' clock latency counts, then with the constraints' driver
+set unclocked 0
+set undriven_arrivals [arrivals $sinks]
+foreach line $port_drivers {
+  eval $line
+}
+set unclocked 0
+set arrivals [arrivals $sinks]
 lassign [lindex $arrivals 0] earliest earliest_pin
 lassign [lindex $arrivals end] latest latest_pin
 set skew [expr {$latest - $earliest}]
 set srams [llength [lsearch -all [lmap pair $arrivals { lindex $pair 1 }] */A_CLK]]
+set driver [lindex [regexp -inline -- {-lib_cell\s+(\S+)} [lindex $port_drivers 0]] 1]
 
 puts [format "clock report %s: %d sinks, %d of them SRAM clock pins, parasitics %s" $corner [llength $arrivals] $srams $parasitics]
 puts [format "  earliest arrival %.3f ns at %s" $earliest $earliest_pin]
@@ -75,6 +121,8 @@ foreach pair $arrivals {
     puts [format "  SRAM clock pin   %.3f ns at %s" {*}$pair]
   }
 }
+puts [format "  clk driven by %s; from an undriven clk pin, as the timing views count: earliest %.3f ns, latest %.3f ns" \
+  $driver [lindex $undriven_arrivals 0 0] [lindex $undriven_arrivals end 0]]
 
 # fanout of every clock net, antenna diodes aside, and of the accumulators' leaves
 proc loads {net} {
@@ -121,6 +169,10 @@ judge "insertion delay" $latest $insertion_limit ns
 judge "skew" $skew $skew_limit ns
 judge "largest clock fanout" $largest_fanout $fanout_limit loads
 judge "largest accumulator leaf" $largest_accumulator_leaf $accumulator_leaf_limit sinks
+if {[llength $unannotated_clock_drivers]} {
+  puts "FAIL [llength $unannotated_clock_drivers] clock drivers have no extracted parasitics: [lrange $unannotated_clock_drivers 0 9]"
+  incr faults
+}
 if {$unclocked} {
   puts "FAIL $unclocked sinks have no clock arrival"
   incr faults
