@@ -258,14 +258,18 @@ In mode func rst_n reaches only the two synchronizer flip-flops, and its path is
 while the chains shift. When test_mode falls, the internal reset is asserted and released two edges later,
 so leaving test mode starts the block from reset.
 
+rst_n clears in_ready, out_valid, out_last and out_data as soon as it falls, at no edge of clk. The merger
+and the link receivers must therefore be reset with the slice, or ignore its ports from rst_n falling until
+in_ready rises. A train cut by a reset ends without out_last.
+
 Saturation ECO revision
 -----------------------
 
 The ECO revision adds saturation handling (*Neman-PU plan*, section Saturation ECO). A jet whose seed
 element has EM or hadronic ET at 255 reports ET 0xFFFF, unsubtracted, and passes the threshold. No port is
-added, removed or moved, and the beat timing is that of the base. Only out_data shows the change, with 0xFFFF
-in such a jet's ET field and with jets that the threshold would have dropped, still at most ceil(SEEDS / 2)
-jet beats an event.
+added, removed or moved. A train starts at the base's edge but also carries every saturated jet that the
+threshold would have dropped, so the train can have more beats than the base's and out_valid and out_last
+differ with it, with still at most ceil(SEEDS / 2) jet beats an event.
 
 Macros, clock tree, power grid, pins and outline are frozen, and the abstract LEFs of the two revisions are
 identical byte for byte. In run R24 the patch on the routed base added 240 cells: 12 sg13g2_sdfrbp_1 flag

@@ -40,7 +40,8 @@ Reset and modes
 ---------------
 
 ``rst_n`` asserts the internal reset at once. The internal reset is released at the second rising edge of
-``clk`` after ``rst_n`` rises, and ``in_ready`` rises at the third. Any input cycle in which ``in_ready`` is
+``clk`` after ``rst_n`` rises, and ``in_ready`` rises at the third and stays high until the internal reset is
+next asserted. Any input cycle in which ``in_ready`` is
 high is accepted, the first one included. While the internal reset is asserted, ``in_ready``,
 ``out_valid``, ``out_last`` and ``out_data`` are 0. A reset drops every event in flight, empties the message
 queue, clears the event count and restores the default configuration. A packet or status word that would
@@ -268,14 +269,15 @@ start at slot edge 18 to 20                         early start, the slot's even
 start inside a train without start                  accepted
 word or packet while ``in_ready`` is low            ignored, no acknowledgement or status word
 word or packet in the first cycle of ``in_ready``   accepted
-reset in mid-traffic                                every event and queued word is lost, defaults restored
+reset in mid-traffic                                every event and queued word is lost, a train in progress
+                                                    ends without ``out_last``, defaults restored
 ==================================================  ==========================================================
 
 Revisions
 ---------
 
-The block exists in two revisions that differ only in the ET of some jet words. Ports, framing,
-configuration, rho words, latency and the message queue are the same in both.
+The block exists in two revisions that differ only in the jets that they send. Ports, framing,
+configuration and rho words are the same in both.
 
 ========== =======================================================================================
 revision   saturation handling
@@ -287,8 +289,10 @@ saturation a jet whose seed element is saturated is sent at full scale
 The seed element of a seed at (*r*, *c*) is the element at the seed's own position, which arrives in lane
 8 (*c* mod 2) + *r* of word *c* div 2 + 1. It is saturated when its EM ET or its hadronic ET is 255. In the
 saturation revision the jet of such a seed has ET 0xFFFF, with no subtraction, and since 0xFFFF is not below
-any jet_threshold the jet is always sent. Its rank, column and row, its place in the jet list and the timing
-of its beat are as in the base revision. A subtracted ET cannot reach 0xFFFF, because a 5 x 5 sum is at
+any jet_threshold the jet is always sent. Its rank, column and row are as in the base revision. Where the
+base's threshold drops it, the saturation revision still sends it in rank order, so the later jets move on
+by one word for each such jet, the train can gain beats, ``out_last`` moves to the new last beat and a queued
+word can leave as many edges later. A subtracted ET cannot reach 0xFFFF, because a 5 x 5 sum is at
 most 12,750, so the value marks saturation unambiguously.
 
 Only the seed element counts. A saturated element anywhere else, in the seed's 5 x 5 window included,

@@ -878,13 +878,17 @@ Clock structure), which covers much of the rest. Hold repair makes up what is le
 the same time.
 
 Repair works from placement estimates until the routed block is repaired once more on extracted wires,
-so its margins cover the difference between those estimates and the sign-off's extraction. It was
-measured on the routed block of run R04 (``make estimate-error``). At the fast corner the estimate read
-hold up to 0.58 ns better than extraction on long paths into the far SRAMs, but those had more than 1.3 ns
-of hold slack. On every register and SRAM input within 0.3 ns of its hold limit it read at most 0.12 ns
-better. On the read bus at the slow corner it read setup at most 0.22 ns better. Repair therefore keeps a
-hold margin of 0.15 ns and a setup margin of 0.25 ns, each 0.03 ns above the measured difference, with the
-constraints' own hold uncertainty at the SRAMs as everywhere (run record *R06 repair margins*).
+with the capacitance 12% high at the slow corner and 12% low at the fast one. On the routed base the
+sign-off's extraction read hold at the fast corner up to 0.128 ns worse than the estimate on the endpoints
+within 0.3 ns of their limit, and setup on the read bus at the slow corner up to 0.51 ns worse, since the
+read registers' wires go round the SRAM stack (``make estimate-error``, run record *R16 release 1.2 built
+clean, the sign-off record renewed*). The flow therefore repairs setup to 0.25 ns at placement, for the
+read bus, to 0.15 ns at the tree stage, hold to 0.05 ns at the tree stage, and both to 0.05 ns in the routed
+repair, with the constraints' own hold uncertainty at the SRAMs as everywhere. The routed repair mends what
+the margins before routing leave. Margins that covered the whole difference before routing, 0.15 ns of hold
+and 0.25 ns of setup at the tree stage (run record *R06 repair margins*), padded most SRAM data inputs twice
+over for hold and rebuffered long wires that had slack to spare (run record *R15 closure of release 1.2 on
+the power and area recovery*).
 
 Ports
 ~~~~~
