@@ -40,22 +40,26 @@ Clock
 The clock enters on clk, a Metal2 pin on the south edge 20.16 µm from the south-west corner, in both modes.
 A trunk of sg13g2_buf_16 buffers takes it across the south region and up the strips beside the SRAM stack to
 12 taps (*Neman-PU plan*, section Clock structure). The chip balances the end of its spine against the
-figures below, which are late arrivals of the rising edge with the 5% derate on nominal extraction, with
-sg13g2_buf_4 driving clk, over 5,047 sinks including the eight SRAM clock pins, in run R24.
+figures below, from the clock report (``make clock-report``) of run R27: late arrivals of the rising edge
+with the 5% derate, on the sign-off's extraction of each corner (maximum RC with the kit's via resistance at
+slow, minimum RC at fast), over 5,047 sinks including the eight SRAM clock pins. Insertion delay and skew
+are taken with sg13g2_buf_4 driving clk, as the constraints drive it. The last column is the latest arrival
+from an undriven clk pin, which is the late clock latency of the timing views of that corner (section Views):
+the chip's own driver at clk takes the place of the difference.
 
-======  ================  ===============  =========  ========================
-corner  earliest arrival  insertion delay  skew       SRAM clock pins
-======  ================  ===============  =========  ========================
-slow    1.937 ns          2.292 ns         0.356 ns   1.937 ns to 1.946 ns
-fast    0.839 ns          1.003 ns         0.164 ns   0.839 ns to 0.842 ns
-======  ================  ===============  =========  ========================
+======  ================  ===============  =========  ========================  ==================
+corner  earliest arrival  insertion delay  skew       SRAM clock pins           latest, undriven
+======  ================  ===============  =========  ========================  ==================
+slow    1.988 ns          2.420 ns         0.432 ns   1.988 ns to 1.999 ns      2.363 ns
+fast    0.871 ns          1.091 ns         0.220 ns   0.871 ns to 0.878 ns      1.070 ns
+======  ================  ===============  =========  ========================  ==================
 
 The specification limits insertion delay to 2.7 ns and skew to 0.6 ns at the slow corner, to match the
 other slices. The SRAM clock pins are the earliest sinks: they are clocked about 0.3 ns ahead of the
 registers at the slow corner and 0.1 ns at the fast corner, which is most of the skew, and no port sees
-them. Release 1.1 gave 2.123 ns and 0.130 ns at the slow corner with balanced SRAM clock pins (run R10).
-The Liberty views carry the tree as clock-tree paths at clk (section Views), and the ECO revision keeps the
-tree of the base.
+them. The Liberty views carry the tree as clock-tree paths at clk (section Views). The ECO revision keeps
+the tree of the base, and with its new flip-flops the report gives 2.428 ns and 0.440 ns at the slow corner
+(2.371 ns undriven) and 1.094 ns and 0.222 ns at the fast corner (1.074 ns undriven).
 
 Port budgets
 ------------
@@ -280,14 +284,15 @@ join the accumulators' clock leaves, which then carry up to 8 sinks, their scan-
 to 8 loads, and the scan chains, which grow to 631 or 632 flip-flops.
 
 ============================================  ===================================  ====================================
-slow corner, run R24                          base                                 ECO
+slow corner, run R27                          base                                 ECO
 ============================================  ===================================  ====================================
 reference register of the hand-off SDC        u_output_stage.queue_word_11_1_reg   u_output_stage.queue_word_11_17_reg
 mean register arrival                         2.2004 ns                            2.2017 ns
 maximum input delay of in_data                5.910 ns                             5.912 ns
 maximum output delay of out_data              0.760 ns                             0.758 ns
 clock latency of the Liberty, early and late  1.747 ns, 2.363 ns                   1.748 ns, 2.371 ns
-insertion delay and skew, clock report        2.292 ns, 0.356 ns                   2.295 ns, 0.358 ns
+insertion delay and skew, clock report        2.420 ns, 0.432 ns                   2.428 ns, 0.440 ns
+latest arrival from an undriven clk pin       2.363 ns                             2.371 ns
 ============================================  ===================================  ====================================
 
 Views

@@ -942,9 +942,9 @@ Clock
 The farthest tap, at the east end of channel 3, lies about 2.9 mm of trunk from the pin. The delay is not
 split between the trunk and the trees in advance. The trees are built to a skew target of 0.1 ns and the
 taps are padded to the latest one, and the limits of 2.7 ns insertion delay and 0.6 ns skew are met over the
-whole network. The routed block has an insertion delay of 2.119 ns and a skew of 0.121 ns at the slow
-corner, and 0.920 ns and 0.051 ns at the fast corner (run record *R04 first full pass to GDS and
-sign-off*). A 5% derate on 2.7 ns of clock path is 0.14 ns, which the path budgets above leave room for.
+whole network, on the sign-off's extraction of the slow corner. The routed block's figures at each corner
+are in *Neman-PU integration notes*, section Clock. A 5% derate on 2.7 ns of clock path is 0.14 ns, which
+the path budgets above leave room for.
 
 Sizes
 -----

@@ -251,6 +251,23 @@ run the same scripts as those of the base, with the ECO's limits.
      - ``FAIL largest accumulator leaf 12.000 sinks, limit 6 sinks`` (limit 8 in the ECO) and a clock
        fanout of 12 against 8
      - R14
+   * - ``clock-report``
+     - the slow corner's extraction of the final base with the clk net and eleven trunk nets taken out
+     - ``FAIL 12 clock drivers have no extracted parasitics``, although the arrivals read only 5 ps early
+     - R26
+   * - ``clock-report``
+     - the same extraction cut off after 3 MB, and a missing one
+     - the timer stops on the file (STA-1670, STA-1640), exit status 1
+     - R26
+   * - ``clock-report``
+     - constraints without the port driver of clk
+     - ``FAIL ... sets no port driver``
+     - R26
+   * - ``clock-report``
+     - the final base at an insertion limit of 2.4 ns, which the router's nominal extraction (2.292 ns)
+       passed
+     - ``FAIL insertion delay 2.420 ns, limit 2.4 ns``
+     - R26
    * - ``channel-overflow``, ``channel-overflow-eco``
      - the router's congestion report with a gcell of overflow 2 added in channel 0
      - ``FAIL channel 0``, ``channel overflow: 1 channels overflow``

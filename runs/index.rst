@@ -21,4 +21,6 @@ release commit rebuilt `R18 <r18-signoff.rst>`_ with its release runs `R19 <r19-
 fill timing check on release 1.2 `R20 <r20-fill.rst>`_, the release 1.3 base and ECO margin
 `R21 <r21-base-eco.rst>`_, its clean build `R22 <r22-signoff.rst>`_ with the release runs that a machine
 shutdown cut off `R23 <r23-release.rst>`_, the release commit rebuilt with the fill check at every corner
-`R24 <r24-signoff.rst>`_ and its release runs `R25 <r25-release.rst>`_.
+`R24 <r24-signoff.rst>`_ and its release runs `R25 <r25-release.rst>`_, the clock report on the sign-off's
+extraction `R26 <r26-clock-report.rst>`_, and the release commit rebuilt with it `R27 <r27-signoff.rst>`_ with
+its release runs `R28 <r28-release.rst>`_.

@@ -25,3 +25,6 @@ R22,44a57b9,6,"clean make signoff at release 1.3: SIGNOFF PASS for both revision
 R23,44a57b9,6,"signoff --release in R22's build: base SIGNOFF PASS, lock compared; ECO's run cut off by a machine shutdown, no result",37462 / 37802,+0.190 / +0.215,0,+0.077 / +0.077 (fast),,"0 main, extra rules not run at a release",1158.72 x 1855.98
 R24,fd8ce04,6,"clean make signoff at release 1.3 on a new machine, fill check at every corner and mode: SIGNOFF PASS for both revisions, every own check passes; sign-off figures equal R22's",37462 / 37802 (+240 cells in layout),+0.190 / +0.215 (+0.050 / +0.066 with fill),0,+0.077 / +0.077 (fast; +0.084 / +0.080 with fill),"0 in channels","0 main, 0 extra",1158.72 x 1855.98
 R25,fd8ce04,6,"signoff --release on R24's base and ECO: SIGNOFF PASS for both, lock compared",37462 / 37802,+0.190 / +0.215,0,+0.077 / +0.077 (fast),,"0 main, extra rules not run at a release",1158.72 x 1855.98
+R26,58cb162,6,"clock report on the sign-off's extraction of each corner, on layouts built at 78357cb (R24's): base insertion 2.420 ns / skew 0.432 ns at slow (2.292 / 0.356 on nominal extraction), ECO 2.428 / 0.440; fails on missing clock parasitics, a cut or missing extraction, constraints without a clk driver",37462 / 37802 (+240 cells in layout),,,,,,1158.72 x 1855.98
+R27,58cb162,6,"clean make signoff with the clock report on the sign-off's extraction: SIGNOFF PASS for both revisions, every own check passes; sign-off figures, fill check and pictures equal R24's",37462 / 37802 (+240 cells in layout),+0.190 / +0.215 (+0.050 / +0.066 with fill),0,+0.077 / +0.077 (fast; +0.084 / +0.080 with fill),"0 in channels","0 main, 0 extra",1158.72 x 1855.98
+R28,58cb162,6,"signoff --release on R27's base and ECO: SIGNOFF PASS for both, lock compared",37462 / 37802,+0.190 / +0.215,0,+0.077 / +0.077 (fast),,"0 main, extra rules not run at a release",1158.72 x 1855.98
