@@ -334,6 +334,51 @@ def test_knife_edge_count_needs_the_edges(monkeypatch, seeds):
     assert all(len(bins) < 16 for bins in edges.values())
 
 
+def rho2_with_twice(event, twice):
+    # the given positions of a seed's window, with their arrived columns, are removed a second time
+    sums = model.window_sums(model.unpack_event(event["words"]))
+    shift = event["config"]["bin_shift"]
+    histograms = model.remove_seed_windows(model.region_histograms(sums, shift), sums, event["seeds"], shift)
+    for (row, _), arrived in twice:
+        histograms[model.region_of(row)][model.histogram_bin(model.sum_at(sums, row, arrived), shift)] -= 1
+    return [model.rho2_of_bin(model.median_bin(histogram), shift) for histogram in histograms]
+
+
+def overlap_places_seen(events):
+    # places of a later seed against an earlier one at which each row and each column of their windows' overlap,
+    # removed a second time, moves a rho
+    seen = set()
+    for event in events:
+        seeds = event["seeds"]
+        for earlier, (_, row, column) in enumerate(seeds):
+            first = set(model.seed_window_positions([seeds[earlier]]))
+            for _, later_row, later_column in seeds[earlier + 1:]:
+                shared = [(position, arrived) for position, arrived
+                          in model.seed_window_positions([(0, later_row, later_column)]).items() if position in first]
+                lines = [[entry for entry in shared if entry[0][axis] == value]
+                         for axis in (0, 1) for value in {entry[0][axis] for entry in shared}]
+                if lines and all(rho2_with_twice(event, line) != event["rho2"] for line in lines):
+                    seen.add((later_row - row, (later_column - column + 16) % model.COLUMNS - 16))
+    return seen
+
+
+def test_overlap_places(runs):
+    # a later seed at every place where its window overlaps an earlier seed's, two rows or two columns apart, in
+    # dr17; the locked density run has four of the sixteen
+    places = {(dr, dc) for dr in range(-2, 3) for dc in range(-2, 3) if max(abs(dr), abs(dc)) == 2}
+    _, pu = runs["dr17"]
+    assert overlap_places_seen(kept(pu)) == places
+    _, pu = runs["density"]
+    assert len(overlap_places_seen(kept(pu))) < len(places)
+
+
+def test_overlap_places_need_the_pairs(monkeypatch, seeds):
+    monkeypatch.setattr(gen_cases, "PAIR_PLACES", [])
+    pu = NemanPU(seeds)
+    pu.run(gen_cases.dr17(115, seeds).cycles)
+    assert not overlap_places_seen(kept(pu))
+
+
 def rho2_with_bin_from(event, position, source_row):
     # one removed position takes the bin of another row of its column
     sums = model.window_sums(model.unpack_event(event["words"]))
