@@ -364,7 +364,7 @@ def overlap_places_seen(events):
 
 def test_overlap_places(runs):
     # a later seed at every place where its window overlaps an earlier seed's, two rows or two columns apart, in
-    # dr17; the locked density run has four of the sixteen
+    # dr17; the locked density run shows two of the sixteen
     places = {(dr, dc) for dr in range(-2, 3) for dc in range(-2, 3) if max(abs(dr), abs(dc)) == 2}
     _, pu = runs["dr17"]
     assert overlap_places_seen(kept(pu)) == places
