@@ -50,9 +50,12 @@ Bench runs
      - maxima in columns 26 to 31, one column at a time and together, across the wrap and with more maxima
        than seeds, in 11 back-to-back and 4 isolated events over a background that steps between columns 29
        and 30, then 24 back-to-back events for the re-read, the last 12 with the 18 words split among six
-       seeds, then the cycles of dr7
+       seeds, then 16 back-to-back events with two seeds whose windows overlap, the later seed at each place
+       two rows or two columns from the earlier one, with region medians at both edges of a bin, then the
+       cycles of dr7
      - the last candidates and histogram entries of the window pass (DR17), the re-read of only the words
-       that seed windows use, the word mask of each seed rank
+       that seed windows use, the word mask of each seed rank, the removal of the positions that two seed
+       windows share
    * - density
      - 64 events whose region medians sit at the edge of a bin, at every bin_shift
      - the median search and the window removal
@@ -78,7 +81,22 @@ and each event uses a word that the event before it does not. Its last 12 events
 event, so that every rank is the only reader of every word in one event of each half. The generator checks
 that the seed list holds these six seeds in the intended rank order and that all six jets are sent, that the
 five columns of each 5 x 5 window have distinct nonzero ET, and that a jet word changes whenever one word is
-left out of its seed's sum. Both runs fail on copies of the RTL whose input data register is gated by an
+left out of its seed's sum. The overlapping pairs of dr17 put a later seed (higher rank) at each of the sixteen places two rows or two
+columns from an earlier one: rows apart by -2 to +2 with columns two apart either way, and columns apart by
+-2 to +2 with rows two apart either way. Each event has the pair among the seeds of the density run's
+layout, with a pair across the phi wrap, every jet sent (jet_threshold 1) and both regions' medians on both
+edges of a bin at bin_shift 2. The generator checks that the pair holds its places and ranks, that every jet
+is sent, that no element has a field at 255, and that each row and each column of the positions that the
+two windows share, removed a second time, moves the rho word of its region. One more removal above the
+median bin moves it only where an odd count is left in the region, and one at or below it only where the
+count is even, so the generator takes the pair's rows by that parity; a pair in one row or one column
+stands on zero where the count is even, so that the positions between the seeds sum to at or below the
+median bin. The model's tests check that dr17 shows all sixteen places in this sense, that the density run
+shows fewer, and that dr17 without the pairs shows none; the generator stops with an error when the knife
+edges are turned off (run record *R29 overlapping seed windows*). The density run's own overlapping pair
+always has the later seed one or two columns to the left of the earlier one.
+
+Both runs fail on copies of the RTL whose input data register is gated by an
 enable registered one edge ahead, whose window unit gates pass no edge after 18, or whose re-read skips word
 *c* div 2 + 2 of a seed in column *c* or takes the word list of the event before. Run dr17 also fails on every
 copy whose word mask drops word 1, 16 or 17 from a single seed slot, at each of the six slots, and for word 1
@@ -111,6 +129,24 @@ or changes no value that reaches a port and only adds clock edges or SRAM reads,
    * - cfg_pin not reset
      - a packet is decoded only once ready_seen is high, two edges after reset, when cfg_pin has been loaded
        from the pin
+
+Faults given by hand are read in the same way. Run record *R29 overlapping seed windows* lists them with
+the runs that fail on them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - fault
+     - bench runs that fail
+   * - the density unit's overlap test of a later seed's centre window column takes an earlier seed's window
+       as covering it only when the earlier seed is one column to the right (``||`` turned into ``&&`` at
+       ``rtl/density_unit.sv`` line 200, so that the terms for the same column and one column to the right
+       are lost)
+     - dr17, since its overlapping pairs; before them every run passed
+   * - any one of the 18 terms of the six overlap lines (``row_near`` and ``col_near``) removed
+     - dr17 on each, and corners or density on 7 of them as well; before the overlapping pairs, 11 of
+       the 18 passed every run
 
 The netlists are checked by the equivalence of the placed netlist with the RTL, by the scan shift
 simulation of the chains and by the four-state reset simulation.
@@ -208,8 +244,8 @@ With the patched testbench, the base RTL passes the ten runs with unchanged expe
 ``dr17`` entry included. It fails ``dr2`` (one mismatching beat), ``density`` (26 mismatching beats, exactly the
 lines that the ECO changes) and ``saturation`` (37 mismatching beats). The independent jet check reports 2,
 27 and 42 jets respectively whose seed element is saturated but whose ET is not 0xFFFF. With the RTL patch
-applied, all twelve entries pass. The twelve entries together take 0.26 s of simulation, against the limit
-of 40 s.
+applied, all twelve entries pass. The twelve entries together take 0.15 s of simulation in run R29, by the
+wall times that Verilator reports, against the limit of 40 s.
 
 The model's unit tests of the ECO cover both fields, every lane, the threshold, rho above the 5 x 5 sum,
 DR11 and the other saturated elements beside a seed, and back-to-back events. Each of them fails when the

@@ -23,4 +23,6 @@ fill timing check on release 1.2 `R20 <r20-fill.rst>`_, the release 1.3 base and
 shutdown cut off `R23 <r23-release.rst>`_, the release commit rebuilt with the fill check at every corner
 `R24 <r24-signoff.rst>`_ and its release runs `R25 <r25-release.rst>`_, the clock report on the sign-off's
 extraction `R26 <r26-clock-report.rst>`_, and the release commit rebuilt with it `R27 <r27-signoff.rst>`_ with
-its release runs `R28 <r28-release.rst>`_.
+its release runs `R28 <r28-release.rst>`_, the faults of the overlap test and the overlapping seed windows in
+the bench `R29 <r29-overlap.rst>`_, and the clean build with them `R30 <r30-signoff.rst>`_ with its release
+runs `R31 <r31-release.rst>`_.

@@ -28,3 +28,6 @@ R25,fd8ce04,6,"signoff --release on R24's base and ECO: SIGNOFF PASS for both, l
 R26,58cb162,6,"clock report on the sign-off's extraction of each corner, on layouts built at 78357cb (R24's): base insertion 2.420 ns / skew 0.432 ns at slow (2.292 / 0.356 on nominal extraction), ECO 2.428 / 0.440; fails on missing clock parasitics, a cut or missing extraction, constraints without a clk driver",37462 / 37802 (+240 cells in layout),,,,,,1158.72 x 1855.98
 R27,58cb162,6,"clean make signoff with the clock report on the sign-off's extraction: SIGNOFF PASS for both revisions, every own check passes; sign-off figures, fill check and pictures equal R24's",37462 / 37802 (+240 cells in layout),+0.190 / +0.215 (+0.050 / +0.066 with fill),0,+0.077 / +0.077 (fast; +0.084 / +0.080 with fill),"0 in channels","0 main, 0 extra",1158.72 x 1855.98
 R28,58cb162,6,"signoff --release on R27's base and ECO: SIGNOFF PASS for both, lock compared",37462 / 37802,+0.190 / +0.215,0,+0.077 / +0.077 (fast),,"0 main, extra rules not run at a release",1158.72 x 1855.98
+R29,48268ff,6,"bench only, no layout: the density unit's overlap fault (line 200, || to &&) and 11 of the 18 single-term faults of its overlap test pass every run with the cases of 0ce02fe and fail dr17 with the 16 overlapping pairs of 48268ff; make bench and bench-eco pass, lock included",,,,,,,
+R30,48268ff,6,"clean make signoff with the 16 overlapping pairs in dr17: SIGNOFF PASS for both revisions, every own check passes; sign-off figures, clock reports, fill check and pictures equal R27's",37462 / 37802 (+240 cells in layout),+0.190 / +0.215 (+0.050 / +0.066 with fill),0,+0.077 / +0.077 (fast; +0.084 / +0.080 with fill),0 in channels,"0 main, 0 extra",1158.72 x 1855.98
+R31,48268ff,6,"signoff --release on R30's base and ECO: SIGNOFF PASS for both, lock compared",37462 / 37802,+0.190 / +0.215,0,+0.077 / +0.077 (fast),,"0 main, extra rules not run at a release",1158.72 x 1855.98
